@@ -30,8 +30,10 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# No layout here, so the die-area goal is left to the whole run
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants,goals \
+	    -D die_goal=signoff/ulmac.nolayout.toml --out $(SIGNOFF_OUT)/function
 
 # Murphi models of the AXI return ordering, outside CI
 model:
@@ -64,6 +66,13 @@ own-checks: final
 signoff: final
 	-$(MAKE) own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/ulmac
+
+# IR feed points of the sign-off configuration, from the floorplan's grid;
+# the output is committed
+.PHONY: power-sources
+power-sources: floorplan
+	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$(CURDIR)/signoff/ulmac.power.toml \
+	    $(OPENROAD_RUN) flow/scripts/power/sources.tcl
 
 # ============================================================================
 # Layout pictures

@@ -48,6 +48,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# On the first detailed route (cts-3 database) iteration 0 took 45 minutes
+# and left 60,268 violations, iteration 1 62 minutes and 15,587. A router
+# that has not converged by iteration 30 will not within the session, so
+# the run ends there and its violations are reported.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # ============================================================================
 # Finishing
 # ============================================================================

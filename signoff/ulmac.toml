@@ -2,8 +2,14 @@
 # ulmac.toml  Sign-off configuration of the ulmac block
 # ----------------------------------------------------------------------------
 
-include = "signoff/ulmac.limits.toml"
+include = ["signoff/ulmac.limits.toml", "signoff/ulmac.power.toml", "$die_goal"]
 design  = "design.json"
+
+# The die-area goal of the RTL freeze needs a layout. The function checks,
+# which run without one (make function, in CI), name the file that holds
+# no goal; the whole run judges the goal.
+[vars]
+die_goal = "signoff/ulmac.die.toml"
 
 [files]
 synth = "build/flow/results/asap7/ulmac/base/1_2_yosys.v"
@@ -105,3 +111,4 @@ reason = "access held in pclk while request is high, taken in clk only after the
 scheme = "qualified"
 from   = ["u_apb_registers.response_data", "u_apb_registers.response_error"]
 reason = "response held in clk while acknowledge is high, taken in pclk only after the synchronized acknowledge"
+

@@ -84,11 +84,19 @@ foreach entry $::flow_macro_clock_pins {
     }
 
     # A macro clock pin loads a leaf like 55 register clock pins, so it gets
-    # a buffer of its own beside the pin, fed from the net above the chosen
-    # leaf. It then sits at the same depth of the tree as that leaf's
-    # registers, and the legalizer moves the buffer off the macro.
+    # a buffer of its own beside the pin, and the legalizer moves the buffer
+    # off the macro. The buffer is fed from two levels above the chosen leaf
+    # where the tree has them, so the SRAM is clocked one tree level before
+    # its registers: its read paths start with a 240 ps clock-to-output at
+    # the slow corner, and its inputs need 50 ps of hold at every corner,
+    # which cost chains of hold buffers in the narrow bank channels when the
+    # SRAM was clocked with its registers (run grt-1).
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver ne "NULL" && [[[$parent_driver getInst] getMaster] getName] in $::env(CTS_BUF_LIST)} {
+        set parent [[[$parent_driver getInst] findITerm A] getNet]
+    }
     incr macro_count
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$macro_count]
     set net [odb::dbNet_create $block sram_clock_$macro_count]
@@ -102,6 +110,11 @@ foreach entry $::flow_macro_clock_pins {
         $inst_name $pin_name [$buffer getName] [$parent getName] [expr {$best_distance / 1000.0}]]
 }
 
+detailed_placement
+
+# ---------------------------------------------------------------- scan chains
+# Chains regrouped by clock leaf, so that few scan links cross between leaves
+source $::env(FLOW_ROOT)/flow/scripts/scan/restitch.tcl
 detailed_placement
 
 # ---------------------------------------------------------------- constraints

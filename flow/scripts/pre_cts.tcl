@@ -3,6 +3,23 @@
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- clock gates
+# Synthesis instantiates ICGx1. Its output drives the root buffer of the
+# gated branch, which the tree builder places among the gate's registers:
+# in a trial tree on the placed database of run place-3 that input slewed
+# 167 ps at the slow corner (u_lcp_scheduler.stage4_gclk), on the path of
+# the latest sink. Each gate becomes the SLVT ICGx3, which drives such a
+# wire in a fraction of the time; there are 253 of them.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "pre_cts: $resized clock gates resized to [$gate_master getName]"
+
 # The placer pulls a clock gate toward its enable logic, up to 100 um from
 # its registers. Each gate moves to the centre of its registers before the
 # tree is built, which keeps the gated branches short and lets the gate's
@@ -54,3 +71,4 @@ foreach pin [all_registers -clock_pins] {
     $iterm disconnect
 }
 puts "pre_cts: [llength $::flow_macro_clock_pins] macro clock pins taken off the clock net"
+

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_global_route.tcl  Scan enable tree, setup margin of the repair
+# pre_global_route.tcl  Scan enable tree, margins of the repair
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- scan enable
@@ -13,4 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 
+# ---------------------------------------------------------------- repair margins
+# Hold is repaired after the tree on placement parasitics. On global-route
+# parasitics the resizer placed 3,000 hold buffers in 45 minutes and had
+# cleared a third of the failing slack, so this stage repairs setup only:
+# the hold margin is put out of reach.
 set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN_GRT)
+set ::env(HOLD_SLACK_MARGIN)  -1000

@@ -5,7 +5,8 @@
 SCAN_SCRIPTS ?= $(FLOW_ROOT)/flow/scripts/scan
 SCAN_STAGE   ?= place
 SCAN_ODB     ?= $(PLACED_ODB)
-SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
+# The tree stage regroups the chains by clock leaf (restitch.tcl)
+SCAN_CHAINS  ?= $(if $(filter place,$(SCAN_STAGE)),$(FLOW_RESULTS)/scan_chains.txt,$(FLOW_RESULTS)/scan_chains_cts.txt)
 SCAN_OUT     ?= $(FLOW_BUILD)/scan
 SCAN_JOBS    ?= 4
 
