@@ -59,9 +59,32 @@ test: function
 # Sign-off
 # ============================================================================
 
+# Each own check runs whatever the others give; the target fails if any does
+OWN_CHECKS = check-reset check-cells check-utilization check-clocks-cts check-clocks-final \
+    check-correlation scan-check-final
+
 own-checks: final
-	$(MAKE) check-reset check-cells check-utilization check-clocks check-correlation
-	$(MAKE) scan-check SCAN_STAGE=final SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAIL"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] && echo "own-checks: PASS" || echo "own-checks: FAIL"; \
+	exit $$failed
+
+# The clock check at the tree (placement parasitics) and on the final
+# layout (extracted parasitics), each into its own folder
+.PHONY: check-clocks-cts check-clocks-final scan-check-final
+check-clocks-cts:
+	$(MAKE) --no-print-directory check-clocks CHECKS_BUILD=$(CURDIR)/build/checks/cts \
+	    CHECKS_CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb CHECKS_CLOCK_SPEF=
+
+check-clocks-final:
+	$(MAKE) --no-print-directory check-clocks CHECKS_BUILD=$(CURDIR)/build/checks/final \
+	    CHECKS_CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CHECKS_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef
+
+scan-check-final:
+	$(MAKE) --no-print-directory scan-check SCAN_STAGE=final SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 
 signoff: final
 	-$(MAKE) own-checks

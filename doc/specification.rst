@@ -1694,6 +1694,39 @@ share, wire-capacitance and WNS correlation, the cell lists, the starting
 utilization and the floorplan rules (keep-outs, pin sides, macro orientation,
 well taps in the macro channels, chains and routing layers).
 
+RTL freeze
+==========
+
+The RTL is frozen at commit a7105a7, the last change to ``rtl/``. The clock
+tree, routing and sign-off runs on the frozen RTL call for no RTL change so
+far: their misses are in the flow and are listed in the README and the
+sign-off pending list. A later RTL change needs a reason from a report, a
+review or a failing test, and the commit that makes it names that reason.
+
+The freeze fixes the outline. The synthesized standard-cell area and the
+outline that 52% starting utilization at 1.4:1 gives are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Synthesized standard cells
+     - 92,927 cells, 12,127 um2
+   * - Standard cells with scan flops
+     - 13,540 um2
+   * - Macros (13, LEF outlines)
+     - 15,520 um2
+   * - Core, width x height
+     - 278.208 x 198.720 um, 55,285 um2, 1.4000:1
+   * - Die, width x height
+     - 282.528 x 203.040 um, 57,364 um2
+
+The die area is a goal of the sign-off configuration (at most 57,364.5 um2),
+judged by every whole ``signoff run``. The figures come from the flow's
+synthesis and floorplan at the frozen RTL.
+
 Sign-off
 ========
 

@@ -42,6 +42,13 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_ROOT)/flow/scripts/pre_global_route
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_ROOT)/flow/scripts/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# Run grt-2 (chains regrouped by clock leaf) ended its 30 rip-up rounds with
+# 45 overflowing edges at 23.8% usage, in gcells at x = 161 um beside the
+# reorder-buffer macros, and the stock script stops there (GRT-0116). The
+# count had levelled off after round 20. The route goes on with that
+# overflow for the detailed router to clear, and the run records it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # ============================================================================
 # Detailed route
 # ============================================================================

@@ -8,6 +8,9 @@ design  = "design.json"
 # The die-area goal of the RTL freeze needs a layout. The function checks,
 # which run without one (make function, in CI), name the file that holds
 # no goal; the whole run judges the goal.
+# About 100,000 cells flat with 13 macros: every tool's time-out times four
+patience = 4
+
 [vars]
 die_goal = "signoff/ulmac.die.toml"
 
