@@ -13,6 +13,15 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 
+# ---------------------------------------------------------------- layer adjustment
+# The platform keeps a quarter of every layer's tracks in reserve. With the
+# chains regrouped by clock leaf, run grt-3 ended its rip-up rounds with 36
+# overflowing edges at 23.5% usage, all in one gcell column beside the
+# reorder-buffer macros, and the incremental route after repair then ran
+# 50 minutes on one thread without ending. A reserve of 15% on M2 to M7
+# gives those gcells a track or two more.
+set_global_routing_layer_adjustment M2-M7 0.15
+
 # ---------------------------------------------------------------- repair margins
 # Hold is repaired after the tree on placement parasitics. On global-route
 # parasitics the resizer placed 3,000 hold buffers in 45 minutes and had
