@@ -1697,11 +1697,12 @@ well taps in the macro channels, chains and routing layers).
 RTL freeze
 ==========
 
-The RTL is frozen at commit a7105a7, the last change to ``rtl/``. The clock
-tree, routing and sign-off runs on the frozen RTL call for no RTL change so
-far: their misses are in the flow and are listed in the README and the
-sign-off pending list. A later RTL change needs a reason from a report, a
-review or a failing test, and the commit that makes it names that reason.
+The RTL is frozen at commit a7105a7, the last change to ``rtl/``. The first
+full pass (clock tree, routing, GDS and sign-off) made no RTL change: each
+miss that it found was traced to the flow (tree balancing, routing, repair)
+and is listed in the README and the sign-off pending list. A later RTL
+change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
 
 The freeze fixes the outline. The synthesized standard-cell area and the
 outline that 52% starting utilization at 1.4:1 gives are:

@@ -89,8 +89,89 @@ beside the reorder-buffer macros, on repair-buffer nets and SRAM read data.
 The count had levelled off by round 20 (congestion reports at rounds 15 to
 30 are 5 to 7 kB against 546 kB at round 5).
 
-Run grt-3 repeats the stage with ``-allow_congestion`` and 20 rounds, so
-that the detailed router clears the remaining edges. That goes against the
-rule of starting detailed routing only with no overflow, for the sake of a
-routed database in this session; a later pass should remove the hot spot
-(wider channel or a keep-out at that macro edge).
+Run grt-3 repeated the stage with ``-allow_congestion`` and 20 rounds. It
+ended with 36 overflowing edges (23.47% usage, 1,092,464 um), and the
+incremental route after ``repair_design`` then ran 50 minutes on one thread
+without ending; the run was stopped. (A first attempt at grt-3 was lost
+when a second copy of the tree stage, started by a scan target that
+depends on the stage, removed the stage's log file before the first copy
+could move it.)
+
+Run grt-4: layer reserve 15%
+============================
+
+The platform keeps 25% of every layer's tracks in reserve. The global-route
+hook now sets 15% on M2 to M7, which gives the hot gcells a track or two
+more; ``-allow_congestion`` stays as a guard. The route has no overflow,
+and less wire than grt-1 or grt-3::
+
+    M2             1211273        365832           30.20%             0 /  0 /  0
+    M3             1574072        411094           26.12%             0 /  0 /  0
+    M4             1236214        262080           21.20%             0 /  0 /  0
+    M5             1395780        138369            9.91%             0 /  0 /  0
+    M6             1066662        221921           20.81%             0 /  0 /  0
+    M7             1082122         14231            1.32%             0 /  0 /  0
+    Total          7566123       1413527           18.68%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 986168 um
+
+Repair on global-route parasitics (setup only; hold was repaired at the
+tree) took 248 s for ``repair_design`` and 184 s for ``repair_timing``::
+
+    worst slack max -36.7
+    worst slack min -30.5
+    tns max -102.7
+
+The five worst setup endpoints are the staging ring's free-space count
+(``u_staging_ring.free_q[10]`` -36.7 ps, ``ring_space_q`` -25.9, ``free_q[8]``
+-15.7, ``free_q[9]`` -12.9, ``free_q[7]`` -11.5), all from ``encoder_ready``:
+the port's 365 ps budget, counted from the mean clock arrival (360.1 ps),
+leaves 13 levels of logic to a register clocked 44 ps before that mean
+(316.3 ps). The hold figure is the tree stage's repair read on global-route
+parasitics. Detailed routing started from this database at 12 threads.
+
+Run route-1: detailed route, stopped
+=====================================
+
+Iteration 0 took 38 minutes at 12 threads and up to 38 GB::
+
+    [INFO DRT-0199]   Number of violations = 62643.
+    [INFO DRT-0267] cpu time = 07:15:06, elapsed time = 00:38:11, memory = 35143.39 (MB), peak = 38131.82 (MB)
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    834      0    914      0     68      0     12      0
+    EOL                  0   2524      0    660      0    447      0     75      0     24      0      2
+    Metal Spacing      135   1235      0   3109      0   3288      0   1285      0    137      0      3
+    Recheck             22   7142      0   4590      0   1124      0    251      0     64      0      9
+    Rect Only            0    802      0    889      0   3069      0   3306      0    102      0      0
+    Short                0   4850    218   1468     49   1503     77    604     11    158      3      2
+    eolKeepOut           0  12236      0   2303      0   2397      0    514      0    107      0      6
+
+Most markers are on M2 (end-of-line keep-out, shorts, rechecks), where the
+cell pins are reached. On the cts-3 database iteration 1 took 62 minutes
+(8 threads) and left 15,587 violations, so the route would have needed
+about three more hours; the run was stopped during iteration 1 so that the
+session could close, and no routed database exists.
+
+Cell-list check on the tree and global-route databases (own check, with the
+set-up that lists ICGx3 as instantiate-only; the first reading flagged the
+253 upsized gates as barred masters, which the set-up now allows)::
+
+    4_cts:   PASS cells/count: 98512 logic cells, 9294 taps, fillers and decaps, 13 macros
+    5_1_grt: PASS cells/count: 99679 logic cells, 9294 taps, fillers and decaps, 13 macros
+    5_1_grt: PASS cells/slvt: 7029 SLVT of 99679 logic cells, 7.05% (limit 35% ...)
+
+The logic cells after global routing stand 321 below the sign-off ceiling
+of 100,000 instances.
+
+What comes next
+===============
+
+- Detailed routing needs about three hours at this size; start it first in
+  a session, from the kept grt-4 database, and take it to GDS, the views and
+  the whole ``signoff run``.
+- Clock tree: trim the builder's delay buffers in the clock-gate tree to the
+  deepest gated branch, and shorten that branch (staging-ring read gates),
+  to bring insertion under 350 ps and skew under 80 ps at SS.
+- Setup: the ``encoder_ready`` paths into the staging ring's free-space
+  count (-36.7 ps at global route).
+

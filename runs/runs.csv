@@ -6,3 +6,8 @@ cts-1,c9f0482,clock tree (failed),n/a,n/a,-144.5,n/a,n/a,n/a,n/a,RVT clock buffe
 cts-2,c9f0482,clock tree,-37.2,n/a,-23.6,n/a,n/a,n/a,n/a,SLVT clock buffers and own SRAM clock buffers; 16056 hold buffers; insertion 435.7 ps and skew 98.1 ps at SS
 cts-3,c9f0482,clock tree,n/a,-2057.2,-24.2,n/a,n/a,n/a,108473,SRAM clock buffers beside their pins; insertion 416.6 ps and skew 77.0 ps at SS; 15849 hold buffers; pclk misses are the scan-in crossings (constraints without the c9f0482 bound)
 grt-1,c9f0482,global route (repair running),-701.6,n/a,-138.6,0,n/a,n/a,109936,no overflow (23.5% of capacity used); setup WNS is the unbounded scan-in crossing of the old constraints and 21 endpoints still fail after repair; 2952 hold misses mostly on scan links
+cts-4,a04bf13,clock tree,-15.1,-21.3,-5.2,n/a,n/a,n/a,98512,chains regrouped by clock leaf; ICGx3 gates; 1964 hold buffers; insertion 400.4 ps and skew 84.6 ps at SS
+grt-2,a04bf13,global route (failed),n/a,n/a,n/a,45,n/a,n/a,n/a,stopped on GRT-0116 with 45 overflowing edges beside the reorder-buffer macros
+grt-3,1b6d605,global route (stopped),n/a,n/a,n/a,36,n/a,n/a,n/a,-allow_congestion; incremental route after repair_design did not end in 50 minutes
+grt-4,438992a,global route,-36.7,-102.7,-30.5,0,n/a,n/a,99679,15% layer reserve on M2-M7; 986168 um; hold not repaired at this stage
+route-1,438992a,detailed route (stopped),n/a,n/a,n/a,n/a,62643,n/a,n/a,iteration 0 in 38 min at 12 threads; stopped in iteration 1

@@ -26,6 +26,7 @@ EXTRA_DONT_USE = [
 # dont-use list, so that no tool picks them on its own.
 INSTANTIATE_ONLY = [
     ("ICGx1_*", "clock gate of the clock-gate wrapper"),
+    ("ICGx3_*", "clock gate after upsizing ahead of the tree (pre_cts.tcl)"),
     ("SDFHx[1-4]_*", "scan flops placed by the scan swap"),
 ]
 

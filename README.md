@@ -18,51 +18,55 @@ The specification, interface and review table are in `doc/`
 
 ## Status
 
-The RTL, testbench, reference model, Murphi models, constraints, technology
-set-up and the flow through placement are complete. The bench passes all 12
-runs with line and branch coverage above 90%, the mutant bars are met, and the
-placed database closes setup at the slow corner. The clock-tree, routing and
-view stages exist, but the first trees miss the insertion and skew limits, and
-routing, GDS and the full `signoff run` have not completed, so the block is
-**not signed off**. The open sign-off items are listed in `signoff/pending`.
+The RTL is frozen (specification, section RTL freeze) with its outline and
+die-area goal. The flow from the frozen RTL has been run through the clock
+tree and global routing on the committed files (runs `cts-4` and `grt-4` of
+`runs/route-1.rst`). Detailed routing has started twice and not finished
+within a session (iteration 0 alone takes 38 to 45 minutes and leaves about
+60,000 violations), so there is no routed database, GDS or hand-off view
+yet, and the whole `signoff run` has not run on a final layout. The block is
+**not signed off**. `signoff/pending` lists every check that waits for the
+final layout and every own check with its latest figure.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
-- RTL of every unit at full size, all 13 macros, `TRACKER_DEPTH` 24
-- bench (12 runs, BENCH PASS), coverage, mutants and the throughput goal
+- RTL of every unit at full size, all 13 macros, `TRACKER_DEPTH` 24; RTL frozen at commit a7105a7, outline and die-area goal recorded
+- bench (12 runs, BENCH PASS), coverage in CI (lines and branches above 90%), mutants and the throughput goal
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
-- floorplan, macro, pin, tap and grid hooks; 16 scan chains stitched by placement
-- placed setup at SS within 5% of the period
+- floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps 40 um apart (`signoff/ulmac.power.toml`)
+- 16 scan chains stitched by placement and regrouped by clock leaf after the tree (hold buffers 15,849 down to 1,964); shift simulation passes through all 16 regrouped chains on a tree-stage netlist
+- global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
 Open:
-- clock tree within 350 ps insertion (run `cts-3`: 416.6 ps at SS; skew 77.0 ps meets its limit)
-- routing, fill and GDS; the full sign-off in both modes
-- IR drop, wire-capacitance and WNS correlation (own scripts exist, no routed input yet)
-- hand-off views (GDS, LEF, Liberty, SPEF)
-- RTL freeze
+- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins
+- setup after global routing: WNS -36.7 ps, TNS -102.7 ps at SS (run `grt-4`), on the `encoder_ready` paths into the staging ring
+- detailed routing, antenna repair, fill, GDS, hand-off views
+- the whole `signoff run` in both modes and every corner, and the own checks on the final layout (clocks with extraction, correlation, scan shift on the final netlist)
 
 ## Targets and results
 
-Figures below come from the placement run `place-3` (flow at commit a7105a7,
-timing with the constraints of commit c9f0482) and the `signoff` function run
-at commit 3170c33, unless the row says otherwise. SRAM timing rests on
-typical-only views, so macro-path figures are estimates.
+Figures come from the runs of `runs/route-1.rst` (flow at commit 438992a,
+12 threads), the `signoff` function
+run at commit 3170c33 and run `place-3`, as each row says. SRAM timing rests
+on typical-only views, so macro-path figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 909 ps | placed WNS +0.2 ps, TNS 0 (ideal clocks, placement parasitics) | run `place-3` |
-| Hold | 0 ps | -24.2 ps after the tree's hold repair (missed) | run `cts-3` |
+| Core clock at SS | 909 ps | WNS -36.7 ps, TNS -102.7 ps after global route (missed); -15.1 ps after the tree | runs `grt-4`, `cts-4` |
+| Hold | 0 ps | -5.2 ps after the tree's repair (1,964 buffers); -30.5 ps read on global-route parasitics | runs `cts-4`, `grt-4` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; `signoff --early` sdc check passes | CI |
-| Insertion delay / skew | 350 / 80 ps | 416.6 / 77.0 ps at SS, placement parasitics (insertion missed) | run `cts-3`, own clock check |
+| Insertion delay / skew | 350 / 80 ps | 400.4 / 84.6 ps at SS, 254.7 / 55.8 at FF, 304.3 / 65.3 at TT (placement parasitics; SS missed) | run `cts-4`, own clock check |
+| Port registers about the mean | 45 ps | 37.3 ps at SS | run `cts-4`, own clock check |
 | Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; `signoff --early` passes | CI |
-| SLVT share | at most 35% | 2.4% of 90,455 placed logic cells | run `place-3` |
-| Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.57% | own utilization check |
-| Signal layers | M2 to M7, M8 and M9 power | flow settings; not routed yet | open |
-| Static IR drop | at most 2% per rail | not measured with the feed points yet | open |
-| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 on the placed netlist | run `place-3`, own shift simulation |
-| Wire capacitance, GR against extraction | within 10% | not measured yet | open |
-| Post-CTS WNS against routed WNS | within 25 ps | not measured yet | open |
-| Cell lists | no instance outside | 0 outside at floorplan and placement | own cell-list check |
+| SLVT share | at most 35% | 7.05% of 99,679 logic cells after global routing | run `grt-4`, own cell-list check |
+| Instances | at most 100,000 (sign-off size) | 99,679 logic cells after global routing (plus 9,294 taps), 321 below the ceiling | run `grt-4`, own cell-list check |
+| Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.57%; die 57,364 um2 | own utilization check |
+| Signal layers | M2 to M7, M8 and M9 power | global route on M2 to M7, no overflow | run `grt-4` |
+| Static IR drop | at most 2% per rail | feed points written; not measured (no final layout) | open |
+| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 | run `place-3`; regrouped chains on a `cts-4` trial netlist |
+| Wire capacitance, GR against extraction | within 10% | not measured (no extraction yet) | open |
+| Post-CTS WNS against routed WNS | within 25 ps | not measured (no routed database) | open |
+| Cell lists | no instance outside | 0 outside at floorplan, placement, tree and global route | own cell-list check |
 | Payload rate | 12 x 24 / 32 = 9.0 bytes per cycle | 9.85, 24 reads outstanding | bench run `workload` |
 | Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | `signoff` coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 96.7% of all, 85% in control logic | `signoff` mutants |
@@ -99,7 +103,14 @@ Other targets:
 | `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
 | `make final` | clock tree, routing, fill and GDS |
 | `make signoff` | the own checks and the full `signoff run signoff/ulmac.toml` |
+| `make own-checks` | the own checks alone: reset simulation, cell lists and SLVT share, utilization, clocks at the tree and on the final layout, correlation, scan shift on the final netlist |
+| `make views` | hand-off views in `build/views/`: GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner, one session a corner |
+| `make power-sources` | regenerates `signoff/ulmac.power.toml`, the IR feed points on the M9 straps (committed) |
 | `make model` | the Murphi models of the AXI return ordering (outside CI) |
+
+`make function`, which CI runs, names `signoff/ulmac.nolayout.toml` in place
+of the die-area goal (`signoff/ulmac.die.toml`), since it has no layout to
+measure; the whole run judges that goal.
 
 `build/` is a working folder and is never committed.
 
@@ -121,3 +132,22 @@ Other targets:
   specification records the corrected size.
 - SRAM timing rests on typical-only Liberty views with a 10% derate; every
   macro-path figure is an estimate.
+- The clock tree misses its insertion limit at the slow corner (400.4 ps
+  late against 350 at the tree stage, run `cts-4`) and its skew limit there
+  (84.6 ps against 80). The builder pads the clock-gate tree with delay
+  buffers to the deepest gated branch and overshoots it; two trials (a root
+  buffer at the pin, a delay-buffer derate) did not help. See
+  `runs/route-1.rst`.
+- The own clock check reads insertion as the late (derated) arrival, 7%
+  above the nominal one; the limit is held to that stricter figure.
+- Global routing keeps a 15% track reserve on M2 to M7 instead of the
+  platform's 25%, to clear 36 overflowing edges beside the reorder-buffer
+  macros; the stage also lets a route with overflow pass to the detailed
+  router (`-allow_congestion`), which run `grt-4` did not need.
+- Detailed routing stops at iteration 30 to bound the run time; violations
+  left then stand in the router's report and in sign-off.
+- Hold is repaired at the tree stage only (placement parasitics); the
+  global-route stage repairs setup.
+- The `encoder_ready` input reaches the staging ring's free-space count
+  through 13 levels of logic within its 365 ps budget; it is the worst
+  setup path after global routing (-36.7 ps, run `grt-4`).
