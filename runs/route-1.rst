@@ -163,15 +163,49 @@ set-up that lists ICGx3 as instantiate-only; the first reading flagged the
 The logic cells after global routing stand 321 below the sign-off ceiling
 of 100,000 instances.
 
+Trial cts-5: delay-buffer trim (after route-1)
+==============================================
+
+A reading of the cts-4 tree at SS (late arrivals, placement parasitics)
+showed that the latest sink with no delay buffer on its path arrives at
+339.6 ps, the median sink at 349.1, the 90th percentile at 369.4 and the
+latest at 400.4: the builder's delay buffers overshoot the deepest natural
+branch by up to 60 ps. ``clock_trim.tcl``, now sourced at the start of the
+tree hook, removes a delay buffer whenever every register behind it arrives
+after the latest unpadded sink and none would fall below the 1st percentile
+of arrivals. On the same placed database, with the tree hook run without
+its repair::
+
+    clock_trim: natural latest sink 374.5 ps, latest 420.9 ps, floor 332.2 ps, 98 delay buffers
+    clock_trim: round 1 removed 9 delay buffers
+    clock_trim: round 2 removed 3 delay buffers
+    clock_trim: round 3 removed 1 delay buffers
+    clock_trim: 13 delay buffers removed, latest sink now 386.6 ps
+
+(the hook reads both corners and its own constraints; the own check below
+reads one corner). The own clock check on that trial tree:
+
+============================ ========== ========== ========== =======
+Figure (own clock check)     Slow       Fast       Typical    Limit
+============================ ========== ========== ========== =======
+Insertion delay (ps)         366.1      233.0      278.1      350
+Skew (ps)                    53.0       37.3       41.7       80
+Port registers about mean    26.5       17.4       20.4       45
+============================ ========== ========== ========== =======
+
+Skew now meets its limit at every corner; insertion at SS is 16.1 ps over
+(342.4 ps nominal). The trial had no repair, so its hold and setup are not
+known; the flow's next run includes the trim.
+
 What comes next
 ===============
 
 - Detailed routing needs about three hours at this size; start it first in
   a session, from the kept grt-4 database, and take it to GDS, the views and
   the whole ``signoff run``.
-- Clock tree: trim the builder's delay buffers in the clock-gate tree to the
-  deepest gated branch, and shorten that branch (staging-ring read gates),
-  to bring insertion under 350 ps and skew under 80 ps at SS.
+- Clock tree: with the trim, insertion at SS is 16 ps over its limit. The
+  port drives 114 um of wire to the root (55 ps, 114 ps slew at SS) ahead of
+  every branch; shortening that, or the deepest natural branches, is next.
 - Setup: the ``encoder_ready`` paths into the staging ring's free-space
   count (-36.7 ps at global route).
 

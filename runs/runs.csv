@@ -11,3 +11,4 @@ grt-2,a04bf13,global route (failed),n/a,n/a,n/a,45,n/a,n/a,n/a,stopped on GRT-01
 grt-3,1b6d605,global route (stopped),n/a,n/a,n/a,36,n/a,n/a,n/a,-allow_congestion; incremental route after repair_design did not end in 50 minutes
 grt-4,438992a,global route,-36.7,-102.7,-30.5,0,n/a,n/a,99679,15% layer reserve on M2-M7; 986168 um; hold not repaired at this stage
 route-1,438992a,detailed route (stopped),n/a,n/a,n/a,n/a,62643,n/a,n/a,iteration 0 in 38 min at 12 threads; stopped in iteration 1
+cts-5,(trial after eef83f3),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,delay-buffer trim removed 13 buffers; insertion 366.1 ps and skew 53.0 ps at SS by the own check

@@ -43,6 +43,9 @@ proc clock_tree_nets {root} {
     return $nets
 }
 
+# ---------------------------------------------------------------- delay buffers
+source $::env(FLOW_ROOT)/flow/scripts/clock_trim.tcl
+
 # ---------------------------------------------------------------- SRAM clock pins
 # Each macro clock pin joins the ungated register tree beside its nearest
 # leaf, so the SRAMs are clocked with their registers.
