@@ -119,7 +119,7 @@ ORFS_ROUTE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 cts: place
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/cts.sha256 $(FLOW_RESULTS)/4_cts.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROUTE_INPUTS) \
-	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
+	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
 	    $(ORFS_ROUTE) do-4_1_cts do-4_cts
 
 .PHONY: grt
