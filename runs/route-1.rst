@@ -62,6 +62,12 @@ no delay buffer); the balancing overshoots it, which is also the skew
 miss. The worst slew is the root buffer's input, driven from the port over
 the 114 um from the south-centre pin to the tree's root at the die centre.
 
+The own scan shift simulation on the tree-stage database, through the
+regrouped chains (``scan_chains_cts.txt``, hold buffers included)::
+
+    chain 15: PASS, 1097 flops, 128 bits out inverted after 1097 edges
+    SCAN SHIFT PASS: 16 chains
+
 Two trials on the same placed database, not taken into the flow:
 
 - A buffer beside the ``clk`` pin ahead of the tree (with ICGx1 gates):

@@ -34,7 +34,7 @@ Closed:
 - bench (12 runs, BENCH PASS), coverage in CI (lines and branches above 90%), mutants and the throughput goal
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
 - floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps 40 um apart (`signoff/ulmac.power.toml`)
-- 16 scan chains stitched by placement and regrouped by clock leaf after the tree (hold buffers 15,849 down to 1,964); shift simulation passes through all 16 regrouped chains on a tree-stage netlist
+- 16 scan chains stitched by placement and regrouped by clock leaf after the tree (hold buffers 15,849 down to 1,964); shift simulation passes through all 16 regrouped chains on the tree-stage database of run `cts-4`
 - global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
 Open:
@@ -63,7 +63,7 @@ on typical-only views, so macro-path figures are estimates.
 | Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.57%; die 57,364 um2 | own utilization check |
 | Signal layers | M2 to M7, M8 and M9 power | global route on M2 to M7, no overflow | run `grt-4` |
 | Static IR drop | at most 2% per rail | feed points written; not measured (no final layout) | open |
-| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 | run `place-3`; regrouped chains on a `cts-4` trial netlist |
+| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 | runs `place-3` and `cts-4` (regrouped chains, with hold buffers) |
 | Wire capacitance, GR against extraction | within 10% | not measured (no extraction yet) | open |
 | Post-CTS WNS against routed WNS | within 25 ps | not measured (no routed database) | open |
 | Cell lists | no instance outside | 0 outside at floorplan, placement, tree and global route | own cell-list check |
