@@ -203,15 +203,36 @@ Skew now meets its limit at every corner; insertion at SS is 16.1 ps over
 (342.4 ps nominal). The trial had no repair, so its hold and setup are not
 known; the flow's next run includes the trim.
 
+Trial cts-6: trim and a root buffer at the pin
+==============================================
+
+The same trial with a BUFx16f SLVT beside the ``clk`` pin ahead of the
+tree (``pre_cts.tcl``)::
+
+    clock_trim: natural latest sink 374.3 ps, latest 396.8 ps, floor 326.0 ps, 115 delay buffers
+    clock_trim: 9 delay buffers removed, latest sink now 378.1 ps
+
+============================ ========== ========== ========== =======
+Figure (own clock check)     Slow       Fast       Typical    Limit
+============================ ========== ========== ========== =======
+Insertion delay (ps)         357.1      240.8      279.9      350
+Skew (ps)                    60.6       40.6       46.6       80
+Worst clock-tree pin slew    58.7       55.7       55.8       60 (TT)
+============================ ========== ========== ========== =======
+
+Skew and the typical clock-pin slew now meet their limits at every corner,
+and insertion at SS is 7.1 ps over (late arrival). Both the trim and the
+root buffer are in the flow for its next run.
+
 What comes next
 ===============
 
 - Detailed routing needs about three hours at this size; start it first in
   a session, from the kept grt-4 database, and take it to GDS, the views and
   the whole ``signoff run``.
-- Clock tree: with the trim, insertion at SS is 16 ps over its limit. The
-  port drives 114 um of wire to the root (55 ps, 114 ps slew at SS) ahead of
-  every branch; shortening that, or the deepest natural branches, is next.
+- Clock tree: with the trim and the root buffer, insertion at SS is 7 ps
+  over its limit in a trial without repair; the deepest natural branch
+  (``u_lcp_scheduler.remaining_short``) is the next to shorten.
 - Setup: the ``encoder_ready`` paths into the staging ring's free-space
   count (-36.7 ps at global route).
 

@@ -12,3 +12,4 @@ grt-3,1b6d605,global route (stopped),n/a,n/a,n/a,36,n/a,n/a,n/a,-allow_congestio
 grt-4,438992a,global route,-36.7,-102.7,-30.5,0,n/a,n/a,99679,15% layer reserve on M2-M7; 986168 um; hold not repaired at this stage
 route-1,438992a,detailed route (stopped),n/a,n/a,n/a,n/a,62643,n/a,n/a,iteration 0 in 38 min at 12 threads; stopped in iteration 1
 cts-5,(trial after eef83f3),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,delay-buffer trim removed 13 buffers; insertion 366.1 ps and skew 53.0 ps at SS by the own check
+cts-6,(trial after 6b88087),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trim and root buffer at the clk pin; insertion 357.1 ps and skew 60.6 ps at SS; worst TT tree-pin slew 55.8 ps

@@ -72,3 +72,35 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "pre_cts: [llength $::flow_macro_clock_pins] macro clock pins taken off the clock net"
 
+
+# ---------------------------------------------------------------- root buffer
+# The tree builder puts its root buffer at the centre of the sinks, 114 um
+# from the south-centre clk pin, so the port's driving cell drove that wire
+# (55 ps and a 114 ps slew at the slow corner, runs cts-3 and cts-4). A
+# buffer of the clock list beside the pin now drives it, and the tree is
+# built below that buffer. With the delay-buffer trim (trial cts-6) the
+# insertion at SS fell from 366.1 to 357.1 ps and every clock-tree pin
+# stayed under 60 ps at the typical corner; without the trim it had made
+# the tree worse (trial before cts-4: 444.7 ps).
+set clock_port  [$block findBTerm clk]
+set port_net    [$clock_port getNet]
+set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set root_buffer [odb::dbInst_create $block $root_master clock_root_buffer]
+set root_net    [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+set pin_box [$clock_port getBBox]
+set core    [$block getCoreArea]
+$root_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$root_master getWidth] / 2}] \
+    [expr {max([$core yMin], [$pin_box yMax])}]
+$root_buffer setPlacementStatus PLACED
+detailed_placement
+global_connect
+puts "pre_cts: [$root_master getName] clock_root_buffer beside the clk pin"

@@ -38,7 +38,7 @@ Closed:
 - global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
 Open:
-- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins. The delay-buffer trim now in the tree hook gave 366.1 ps and 53.0 ps in a trial (`cts-5`, no repair), so insertion at SS stays open
+- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins. The delay-buffer trim and a root buffer at the `clk` pin, now in the tree hook, gave 357.1 ps and 60.6 ps with every tree pin under 60 ps at TT in a trial (`cts-6`, no repair), so insertion at SS stays open
 - setup after global routing: WNS -36.7 ps, TNS -102.7 ps at SS (run `grt-4`), on the `encoder_ready` paths into the staging ring
 - detailed routing, antenna repair, fill, GDS, hand-off views
 - the whole `signoff run` in both modes and every corner, and the own checks on the final layout (clocks with extraction, correlation, scan shift on the final netlist)
@@ -136,9 +136,9 @@ measure; the whole run judges that goal.
   late against 350 at the tree stage, run `cts-4`) and its skew limit there
   (84.6 ps against 80). The builder pads the clock-gate tree with delay
   buffers beyond the deepest gated branch; two trials (a root buffer at the
-  pin, a delay-buffer derate) did not help, and the own delay-buffer trim,
-  now in the flow but tried only without repair, gives 366.1 ps and 53.0 ps
-  (trial `cts-5`). See `runs/route-1.rst`.
+  pin alone, a delay-buffer derate) did not help; the own delay-buffer trim
+  with the root buffer, now in the flow but tried only without repair,
+  gives 357.1 ps and 60.6 ps (trial `cts-6`). See `runs/route-1.rst`.
 - The own clock check reads insertion as the late (derated) arrival, 7%
   above the nominal one; the limit is held to that stricter figure.
 - Global routing keeps a 15% track reserve on M2 to M7 instead of the
