@@ -33,7 +33,7 @@ Closed:
 - RTL of every unit at full size, all 13 macros, `TRACKER_DEPTH` 24; RTL frozen at commit a7105a7, outline and die-area goal recorded
 - bench (12 runs, BENCH PASS), coverage in CI (lines and branches above 90%), mutants and the throughput goal
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
-- floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps 40 um apart (`signoff/ulmac.power.toml`)
+- floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps, 40 um apart along each strap on the strap nearest each 40 um column (`signoff/ulmac.power.toml`, 70 points)
 - 16 scan chains stitched by placement and regrouped by clock leaf after the tree (hold buffers 15,849 down to 1,964); shift simulation passes through all 16 regrouped chains on the tree-stage database of run `cts-4`
 - global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
