@@ -224,6 +224,36 @@ Skew and the typical clock-pin slew now meet their limits at every corner,
 and insertion at SS is 7.1 ps over (late arrival). Both the trim and the
 root buffer are in the flow for its next run.
 
+Run cts-7: the tree stage with trim and root buffer
+===================================================
+
+The flow at commit b54c943 (set-up with ICGx3 instantiate-only, so every
+stage from synthesis ran again with the same netlist), 12 threads::
+
+    clock_trim: natural latest sink 373.7 ps, latest 396.8 ps, floor 326.0 ps, 115 delay buffers
+    clock_trim: 9 delay buffers removed, latest sink now 377.7 ps
+    restitch: links between clock nets 12092 before, 2361 after
+    [INFO RSZ-0046] Found 2699 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1222 hold buffers.
+    worst slack max -30.8
+    worst slack min -2.5
+    tns max -86.0
+
+============================ ========== ========== ========== =======
+Figure (own clock check)     Slow       Fast       Typical    Limit
+============================ ========== ========== ========== =======
+Insertion delay (ps)         356.8      240.7      279.7      350
+Skew (ps)                    60.3       40.4       46.3       80
+Port registers about mean    23.7       16.2       18.4       45
+Worst clock-tree pin slew    58.6       55.6       55.7       60 (TT)
+============================ ========== ========== ========== =======
+
+Against cts-4, hold buffers fall from 1,964 to 1,222 and skew from 84.6 to
+60.3 ps, and every tree pin is under 60 ps at TT; insertion at SS is
+6.8 ps over. Setup after the stage's repair is worse (-30.8 ps, TNS -86.0,
+against -15.1 and -21.3). Global and detailed routing were not run on this
+tree in the session.
+
 What comes next
 ===============
 

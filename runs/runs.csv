@@ -13,3 +13,4 @@ grt-4,438992a,global route,-36.7,-102.7,-30.5,0,n/a,n/a,99679,15% layer reserve 
 route-1,438992a,detailed route (stopped),n/a,n/a,n/a,n/a,62643,n/a,n/a,iteration 0 in 38 min at 12 threads; stopped in iteration 1
 cts-5,(trial after eef83f3),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,delay-buffer trim removed 13 buffers; insertion 366.1 ps and skew 53.0 ps at SS by the own check
 cts-6,(trial after 6b88087),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trim and root buffer at the clk pin; insertion 357.1 ps and skew 60.6 ps at SS; worst TT tree-pin slew 55.8 ps
+cts-7,b54c943,clock tree,-30.8,-86.0,-2.5,n/a,n/a,n/a,n/a,trim and root buffer in the flow; 1222 hold buffers; insertion 356.8 ps and skew 60.3 ps at SS; no tree pin over 60 ps at TT

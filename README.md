@@ -38,7 +38,7 @@ Closed:
 - global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
 Open:
-- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins. The delay-buffer trim and a root buffer at the `clk` pin, now in the tree hook, gave 357.1 ps and 60.6 ps with every tree pin under 60 ps at TT in a trial (`cts-6`, no repair), so insertion at SS stays open
+- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins. With the delay-buffer trim and a root buffer at the `clk` pin, the tree stage at the current commit (run `cts-7`) reads 356.8 ps and 60.3 ps at SS with every tree pin under 60 ps at TT, and 1,222 hold buffers; insertion at SS stays 6.8 ps over, and its setup after repair is -30.8 ps (TNS -86.0)
 - setup after global routing: WNS -36.7 ps, TNS -102.7 ps at SS (run `grt-4`), on the `encoder_ready` paths into the staging ring
 - detailed routing, antenna repair, fill, GDS, hand-off views
 - the whole `signoff run` in both modes and every corner, and the own checks on the final layout (clocks with extraction, correlation, scan shift on the final netlist)
@@ -55,8 +55,8 @@ on typical-only views, so macro-path figures are estimates.
 | Core clock at SS | 909 ps | WNS -36.7 ps, TNS -102.7 ps after global route (missed); -15.1 ps after the tree | runs `grt-4`, `cts-4` |
 | Hold | 0 ps | -5.2 ps after the tree's repair (1,964 buffers); -30.5 ps read on global-route parasitics | runs `cts-4`, `grt-4` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; `signoff --early` sdc check passes | CI |
-| Insertion delay / skew | 350 / 80 ps | 400.4 / 84.6 ps at SS, 254.7 / 55.8 at FF, 304.3 / 65.3 at TT (placement parasitics; SS missed) | run `cts-4`, own clock check |
-| Port registers about the mean | 45 ps | 37.3 ps at SS | run `cts-4`, own clock check |
+| Insertion delay / skew | 350 / 80 ps | 356.8 / 60.3 ps at SS, 240.7 / 40.4 at FF, 279.7 / 46.3 at TT (placement parasitics; SS insertion missed); 400.4 / 84.6 at SS in `cts-4` | run `cts-7`, own clock check |
+| Port registers about the mean | 45 ps | 23.7 ps at SS | run `cts-7`, own clock check |
 | Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; `signoff --early` passes | CI |
 | SLVT share | at most 35% | 7.05% of 99,679 logic cells after global routing | run `grt-4`, own cell-list check |
 | Instances | at most 100,000 (sign-off size) | 99,679 logic cells after global routing (plus 9,294 taps), 321 below the ceiling | run `grt-4`, own cell-list check |
