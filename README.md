@@ -20,8 +20,8 @@ The specification, interface and review table are in `doc/`
 
 The RTL is frozen (specification, section RTL freeze) with its outline and
 die-area goal. The flow from the frozen RTL has been run through the clock
-tree and global routing on the committed files (runs `cts-4` and `grt-4` of
-`runs/route-1.rst`). Detailed routing has started twice and not finished
+tree and global routing (runs `cts-4` and `grt-4` of `runs/route-1.rst`),
+and the tree stage again at the current flow (run `cts-7`). Detailed routing has started twice and not finished
 within a session (iteration 0 alone takes 38 to 45 minutes and leaves about
 60,000 violations), so there is no routed database, GDS or hand-off view
 yet, and the whole `signoff run` has not run on a final layout. The block is
@@ -45,8 +45,8 @@ Open:
 
 ## Targets and results
 
-Figures come from the runs of `runs/route-1.rst` (flow at commit 438992a,
-12 threads), the `signoff` function
+Figures come from the runs of `runs/route-1.rst` (flow at commit 438992a
+for `cts-4` and `grt-4`, at b54c943 for `cts-7`, 12 threads), the `signoff` function
 run at commit 3170c33 and run `place-3`, as each row says. SRAM timing rests
 on typical-only views, so macro-path figures are estimates.
 
