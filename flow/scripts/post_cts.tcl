@@ -139,8 +139,13 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- trunk rule
 # The tree is built without the builder's own rule, since repair_timing
-# stopped with ODB-0445 on it. Trunk nets take double width and spacing.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# stopped with ODB-0445 on it. Trunk nets take double spacing. With double
+# width as well, Rect Only markers (shapes that must be rectangles, which
+# wide wires form where they meet vias) stayed near 4,400 of the 6,354
+# violations after five iterations of the detailed router, 3,668 of them on
+# M4 and M5, where the clock nets run, while every other kind fell (run
+# route-2, stopped).
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_nets 0
 foreach clock_port {clk pclk} {
     dict for {name properties} [clock_tree_nets [[$block findBTerm $clock_port] getNet]] {

@@ -22,10 +22,25 @@ global_connect
 # gives those gcells a track or two more.
 set_global_routing_layer_adjustment M2-M7 0.15
 
+# ---------------------------------------------------------------- clock layers
+# The tree is built and repaired on clock wires estimated on M5 and M6
+# (set_wire_rc -clock in the layer set-up), so clock nets are held to M4 to
+# M7, those layers and their neighbours, off the pin layers. The router already
+# kept them there: with and without this line the route is the same to the
+# micrometre (runs grt-5 and grt-7). Held to M5 to M7, the clock nets' own
+# route overflowed horizontally (M6 is then the only horizontal layer, with
+# a fifth of it under straps), and the router gave up one trunk rule at a
+# time, each followed by 20 rip-up rounds (run grt-6, stopped).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
 # ---------------------------------------------------------------- repair margins
-# Hold is repaired after the tree on placement parasitics. On global-route
-# parasitics the resizer placed 3,000 hold buffers in 45 minutes and had
-# cleared a third of the failing slack, so this stage repairs setup only:
-# the hold margin is put out of reach.
+# Hold is repaired after the tree on placement parasitics, and again here
+# on global-route parasitics, where the clock leaves read more wire than
+# the tree was built on: on the cts-7 tree, hold read -2.5 ps after the
+# tree's repair and -52.3 ps (TNS -685 ps, at the fast corner) on the global
+# route, mostly scan links between neighbouring leaves (run grt-5). A repair
+# after detailed routing reroutes the whole block, so hold is closed here.
+# (On the cts-3 tree, with 15,849 hold buffers at the tree, this repair had
+# placed 3,000 buffers in 45 minutes; the regrouped chains leave it little.)
 set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN_GRT)
-set ::env(HOLD_SLACK_MARGIN)  -1000
+set ::env(HOLD_SLACK_MARGIN)  0
