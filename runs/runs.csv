@@ -14,3 +14,9 @@ route-1,438992a,detailed route (stopped),n/a,n/a,n/a,n/a,62643,n/a,n/a,iteration
 cts-5,(trial after eef83f3),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,delay-buffer trim removed 13 buffers; insertion 366.1 ps and skew 53.0 ps at SS by the own check
 cts-6,(trial after 6b88087),clock tree trial without repair,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trim and root buffer at the clk pin; insertion 357.1 ps and skew 60.6 ps at SS; worst TT tree-pin slew 55.8 ps
 cts-7,b54c943,clock tree,-30.8,-86.0,-2.5,n/a,n/a,n/a,n/a,trim and root buffer in the flow; 1222 hold buffers; insertion 356.8 ps and skew 60.3 ps at SS; no tree pin over 60 ps at TT
+grt-5,3898914,global route,-35.8,-113.2,-52.3,0,n/a,n/a,n/a,968511 um; hold not repaired at this stage; a read-tracker clock leaf reads 2.9x the wire capacitance the tree was built on
+grt-6,(after 3898914),global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a,clock nets held to M5-M7: clock route overflowed; trunk rules dropped one at a time
+grt-7,(after 3898914),global route,-35.8,-113.2,-52.3,0,n/a,n/a,n/a,clock nets held to M4-M7: the route of grt-5 to the micrometre
+route-2,(after 3898914),detailed route (stopped),n/a,n/a,n/a,n/a,6354,n/a,n/a,iterations 0-4 in 2 h 45 min; Rect Only on M4/M5 did not fall (4406 of 6354); stopped in iteration 5
+cts-8,2b92628,clock tree,-36.7,-115.3,6.4,n/a,n/a,n/a,97584,trunk rule of double spacing alone; insertion 384.7 ps and skew 66.1 ps at SS; 52 tree pins over 60 ps at TT
+grt-8,2b92628,global route,-60.7,-238.6,-0.2,0,n/a,n/a,98834,hold repaired at this stage (261 buffers); 959408 um; own clock script on the estimate: 463.1 ps insertion and 127.6 ps skew at SS

@@ -20,13 +20,16 @@ The specification, interface and review table are in `doc/`
 
 The RTL is frozen (specification, section RTL freeze) with its outline and
 die-area goal. The flow from the frozen RTL has been run through the clock
-tree and global routing (runs `cts-4` and `grt-4` of `runs/route-1.rst`),
-and the tree stage again at the current flow (run `cts-7`). Detailed routing has started twice and not finished
-within a session (iteration 0 alone takes 38 to 45 minutes and leaves about
-60,000 violations), so there is no routed database, GDS or hand-off view
-yet, and the whole `signoff run` has not run on a final layout. The block is
-**not signed off**. `signoff/pending` lists every check that waits for the
-final layout and every own check with its latest figure.
+tree and global routing at the current commit (runs `cts-8` and `grt-8` of
+`runs/route-2.rst`). Detailed routing has been started three times and has
+not finished within a session: on the previous tree the router took 2 h 45
+min for five iterations and was left with 6,354 violations, 4,406 of them
+Rect Only markers that the clock trunks' double-width rule caused and that
+did not fall (run `route-2`); the trunk rule is now double spacing alone.
+There is no routed database, GDS or hand-off view yet, and the whole
+`signoff run` has not run on a final layout. The block is **not signed
+off**. `signoff/pending` lists every check that waits for the final layout
+and every own check with its latest figure.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -38,30 +41,32 @@ Closed:
 - global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
 
 Open:
-- clock tree: insertion 400.4 ps at SS against 350, skew 84.6 ps against 80 (run `cts-4`, placement parasitics); typical clock-pin slew over 60 ps at 3 tree pins. With the delay-buffer trim and a root buffer at the `clk` pin, the tree stage at the current commit (run `cts-7`) reads 356.8 ps and 60.3 ps at SS with every tree pin under 60 ps at TT, and 1,222 hold buffers; insertion at SS stays 6.8 ps over, and its setup after repair is -30.8 ps (TNS -86.0)
-- setup after global routing: WNS -36.7 ps, TNS -102.7 ps at SS (run `grt-4`), on the `encoder_ready` paths into the staging ring
-- detailed routing, antenna repair, fill, GDS, hand-off views
+- detailed routing (about three hours at this size), antenna repair, fill, GDS, hand-off views
 - the whole `signoff run` in both modes and every corner, and the own checks on the final layout (clocks with extraction, correlation, scan shift on the final netlist)
+- clock tree: with trunks of double spacing alone, the tree stage reads insertion 384.7 ps at SS against 350 (skew 66.1 ps passes) and 52 tree pins over the 60 ps typical slew (worst 82.9 ps) on placement parasitics (run `cts-8`); with the double-width trunks of run `cts-7` it read 356.8 ps, 60.3 ps and no slew over, but did not route; on global-route parasitics the `cts-8` tree reads 463.1 ps and 127.6 ps (run `grt-8`); extraction has not yet shown which stands
+- setup after global routing: WNS -60.7 ps, TNS -238.6 ps at SS (run `grt-8`), on the `encoder_ready` paths into the staging ring's free-space count, whose register is clocked 70 ps before the mean
+- a timing ECO after routing: tried as a finishing hook, it rerouted every net of the design (`runs/route-2.rst`), so hold is closed at global route instead
 
 ## Targets and results
 
-Figures come from the runs of `runs/route-1.rst` (flow at commit 438992a
-for `cts-4` and `grt-4`, at b54c943 for `cts-7`, 12 threads), the `signoff` function
-run at commit 3170c33 and run `place-3`, as each row says. SRAM timing rests
+Figures come from the runs of `runs/route-2.rst` (flow at commit 2b92628
+for `cts-8` and `grt-8`, 12 threads) and `runs/route-1.rst` (at b54c943 for
+`cts-7`), the `signoff` function run at commit 3170c33 and run `place-3`,
+as each row says. SRAM timing rests
 on typical-only views, so macro-path figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 909 ps | WNS -36.7 ps, TNS -102.7 ps after global route (missed); -15.1 ps after the tree | runs `grt-4`, `cts-4` |
-| Hold | 0 ps | -5.2 ps after the tree's repair (1,964 buffers); -30.5 ps read on global-route parasitics | runs `cts-4`, `grt-4` |
+| Core clock at SS | 909 ps | WNS -60.7 ps, TNS -238.6 ps after global route (missed); -36.7 ps, TNS -115.3 ps after the tree | runs `grt-8`, `cts-8` |
+| Hold | 0 ps | +6.4 ps after the tree's repair (1,222 buffers); -0.2 ps after the global-route stage's repair (261 more buffers) | runs `cts-8`, `grt-8` |
 | Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; `signoff --early` sdc check passes | CI |
-| Insertion delay / skew | 350 / 80 ps | 356.8 / 60.3 ps at SS, 240.7 / 40.4 at FF, 279.7 / 46.3 at TT (placement parasitics; SS insertion missed); 400.4 / 84.6 at SS in `cts-4` | run `cts-7`, own clock check |
-| Port registers about the mean | 45 ps | 23.7 ps at SS | run `cts-7`, own clock check |
+| Insertion delay / skew | 350 / 80 ps | 384.7 / 66.1 ps at SS, 272.5 / 53.9 at FF, 310.0 / 57.9 at TT (placement parasitics; SS insertion missed); 463.1 / 127.6 at SS on global-route parasitics (missed) | run `cts-8` own clock check; run `grt-8` with a copy of it on the global-route estimate |
+| Port registers about the mean | 45 ps | 23.2 ps at SS | run `cts-8`, own clock check |
 | Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; `signoff --early` passes | CI |
-| SLVT share | at most 35% | 7.05% of 99,679 logic cells after global routing | run `grt-4`, own cell-list check |
-| Instances | at most 100,000 (sign-off size) | 99,679 logic cells after global routing (plus 9,294 taps), 321 below the ceiling | run `grt-4`, own cell-list check |
+| SLVT share | at most 35% | 6.27% of 98,834 logic cells after global routing | run `grt-8`, own cell-list check |
+| Instances | at most 100,000 (sign-off size) | 98,834 logic cells after global routing (plus 9,294 taps), 1,166 below the ceiling | run `grt-8`, own cell-list check |
 | Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.57%; die 57,364 um2 | own utilization check |
-| Signal layers | M2 to M7, M8 and M9 power | global route on M2 to M7, no overflow | run `grt-4` |
+| Signal layers | M2 to M7, M8 and M9 power | global route on M2 to M7 (clock nets on M4 to M7), no overflow | run `grt-8` |
 | Static IR drop | at most 2% per rail | feed points written; not measured (no final layout) | open |
 | Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 | runs `place-3` and `cts-4` (regrouped chains, with hold buffers) |
 | Wire capacitance, GR against extraction | within 10% | not measured (no extraction yet) | open |
@@ -132,13 +137,13 @@ measure; the whole run judges that goal.
   specification records the corrected size.
 - SRAM timing rests on typical-only Liberty views with a 10% derate; every
   macro-path figure is an estimate.
-- The clock tree misses its insertion limit at the slow corner (400.4 ps
-  late against 350 at the tree stage, run `cts-4`) and its skew limit there
-  (84.6 ps against 80). The builder pads the clock-gate tree with delay
-  buffers beyond the deepest gated branch; two trials (a root buffer at the
-  pin alone, a delay-buffer derate) did not help; the own delay-buffer trim
-  with the root buffer, now in the flow but tried only without repair,
-  gives 357.1 ps and 60.6 ps (trial `cts-6`). See `runs/route-1.rst`.
+- The clock tree misses its insertion limit at the slow corner: 384.7 ps
+  against 350 on the placement parasitics it is built on (run `cts-8`;
+  356.8 ps with the double-width trunks of `cts-7`, which did not route),
+  and 463.1 ps with 127.6 ps of skew on global-route parasitics (run
+  `grt-8`); 52 tree pins exceed 60 ps of slew at TT. The tree is built and repaired on the placement estimate, on
+  which one read-tracker leaf has 8.3 fF of wire against 24.2 fF on the
+  global route; which figure the extracted layout keeps is not yet known.
 - The own clock check reads insertion as the late (derated) arrival, 7%
   above the nominal one; the limit is held to that stricter figure.
 - Global routing keeps a 15% track reserve on M2 to M7 instead of the
@@ -147,8 +152,12 @@ measure; the whole run judges that goal.
   router (`-allow_congestion`), which run `grt-4` did not need.
 - Detailed routing stops at iteration 30 to bound the run time; violations
   left then stand in the router's report and in sign-off.
-- Hold is repaired at the tree stage only (placement parasitics); the
-  global-route stage repairs setup.
+- Hold is repaired at the tree stage (placement parasitics) and again at
+  global route, where 261 more buffers were needed (run `grt-8`); no
+  repair follows detailed routing, so hold changes from global route to
+  extraction stand unrepaired.
 - The `encoder_ready` input reaches the staging ring's free-space count
   through 13 levels of logic within its 365 ps budget; it is the worst
-  setup path after global routing (-36.7 ps, run `grt-4`).
+  setup path after global routing (-60.7 ps, run `grt-8`), where the
+  capturing register is clocked 70 ps before the mean arrival that the
+  budget counts from.
