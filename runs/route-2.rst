@@ -1,13 +1,13 @@
-=====================================================================
-Runs grt-5 to signoff-1: the first routed layout, GDS and sign-off run
-=====================================================================
+==========================================================================
+Runs grt-5 to route-3: global routes, and detailed routes that did not end
+==========================================================================
 
 All runs of this record continue from the tree-stage database of run cts-7
 (commit b54c943, ``runs/route-1.rst``), whose stages up to the tree were
 kept by content hash, with 12 threads (``NUM_CORES=12``) and ``OR_SEED`` 42.
 
 Run grt-5: global route on the cts-7 tree
-==========================================
+=========================================
 
 The global-route stage at commit 3898914. Scan-enable buffering added 832
 buffers on 16 nets; the route has no overflow::
@@ -140,7 +140,7 @@ hours, so the hook was not taken into the flow, and hold is repaired at
 global route instead (below).
 
 Runs cts-8 and grt-8: trunk rule of double spacing, hold repaired at global route
-================================================================================
+=================================================================================
 
 The flow at commit 2b92628, with two changes, both judged at global route:
 
@@ -219,14 +219,40 @@ the global-route estimate of wire capacitance stood 43% above extraction
     5_1_grt: PASS cells/count: 98834 logic cells, 9294 taps, fillers and decaps, 13 macros
     5_1_grt: PASS cells/slvt: 6193 SLVT of 98834 logic cells, 6.27% (limit 35% ...)
 
+Run route-3: detailed route on grt-8, iteration 0
+=================================================
+
+The detailed route from the grt-8 database (commit 2b92628), 12 threads,
+was started to read its first iteration and was stopped with the session
+during iteration 1::
+
+    [INFO DRT-0199]   Number of violations = 45059.
+    [INFO DRT-0267] cpu time = 06:38:54, elapsed time = 00:34:54, memory = 34485.93 (MB), peak = 37849.85 (MB)
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    663      0    566      0     50      0     15      0
+    EOL                  0   2361      0    502      0    306      0     42      0     19      0      2
+    Metal Spacing      114   1018      0   2627      0   1205      0    309      0     70      0      7
+    Recheck             22   7042      0   4513      0   1103      0    186      0     53      0     11
+    Short                0   4306    167   1152     52    897     61    287     11    143      2      4
+    eolKeepOut           0  11688      0   1730      0   1531      0    159      0     57      0      6
+
+No Rect Only marker is left (route-2, iteration 0: 6,739 on M4 and M5 and
+1,858 elsewhere), M4 spacing markers fall from 3,465 to 1,205, and the
+iteration ends with 45,059 violations against 62,515. The route itself is
+still to be run to its end.
+
 What comes next
 ===============
 
-- Start the detailed route from the grt-8 database at the start of a
-  session (the stages up to global route are kept by content hash), read
-  the Rect Only markers at iteration 0 against route-2's 3,288 and 3,451
-  on M4 and M5, and take the route to GDS, the views and the whole
-  ``signoff run``.
+- Rebuild the tree for single-width trunks at the start of a session and
+  judge it at global route (tree and global route take about 30 minutes):
+  the worst typical slews sit on branch nets of the gated trees, such as
+  ``clknet_1_1__leaf_u_staging_ring.g_bank[3].read_clk`` (7 leaf buffers
+  over about 110 um of wire, 18.5 fF). Then start the detailed route,
+  read the Rect Only markers at iteration 0 against route-2's 3,288 and
+  3,451 on M4 and M5, and take the route to GDS, the views and the whole
+  ``signoff run`` in the same session (about four hours in all).
 - Clock tree: on global-route parasitics the tree reads 463.1 ps of
   insertion and 127.6 ps of skew at SS against 384.7 and 66.1 ps on the
   placement estimate (run cts-8), which is 27.9 ps over cts-7 for the

@@ -21,11 +21,13 @@ The specification, interface and review table are in `doc/`
 The RTL is frozen (specification, section RTL freeze) with its outline and
 die-area goal. The flow from the frozen RTL has been run through the clock
 tree and global routing at the current commit (runs `cts-8` and `grt-8` of
-`runs/route-2.rst`). Detailed routing has been started three times and has
-not finished within a session: on the previous tree the router took 2 h 45
+`runs/route-2.rst`). Detailed routing has not yet finished within a
+session: on the previous tree the router took 2 h 45
 min for five iterations and was left with 6,354 violations, 4,406 of them
 Rect Only markers that the clock trunks' double-width rule caused and that
-did not fall (run `route-2`); the trunk rule is now double spacing alone.
+did not fall (run `route-2`); the trunk rule is now double spacing alone,
+and the first iteration on the new global route (run `route-3`, stopped
+with the session) left 45,059 violations and no Rect Only marker.
 There is no routed database, GDS or hand-off view yet, and the whole
 `signoff run` has not run on a final layout. The block is **not signed
 off**. `signoff/pending` lists every check that waits for the final layout
