@@ -242,6 +242,37 @@ No Rect Only marker is left (route-2, iteration 0: 6,739 on M4 and M5 and
 iteration ends with 45,059 violations against 62,515. The route itself is
 still to be run to its end.
 
+Trial cts-9: buffers every 50 um along the tree's wires
+=======================================================
+
+A tree-stage trial on the same placed database, outside the flow (its own
+work folder, 3 threads), with ``-distance_between_buffers 50`` added to the
+tree builder's arguments to shorten branch nets such as the one above,
+and the flow's hooks as committed (repair included)::
+
+    clock_trim: 7 delay buffers removed, latest sink now 374.8 ps
+    [INFO RSZ-0032] Inserted 2164 hold buffers.
+    post_cts: clock_trunk rule on 668 trunk nets
+    worst slack max -21.9
+    worst slack min 6.6
+    tns max -38.4
+
+============================ ========== ========== ========== =======
+Figure (own clock check)     Slow       Fast       Typical    Limit
+============================ ========== ========== ========== =======
+Insertion delay (ps)         393.9      279.5      317.8      350
+Skew (ps)                    74.5       58.5       61.9       80
+Port registers about mean    37.7       28.9       31.1       45
+Worst clock-tree pin slew    105.0      101.2      101.3      60 (TT)
+============================ ========== ========== ========== =======
+
+Setup after the stage improves (-21.9 ps, TNS -38.4, against -36.7 and
+-115.3), but insertion, skew and slew are all worse than cts-8, hold
+buffers rise from 1,222 to 2,164, and 63 tree pins exceed 60 ps at TT,
+the worst now at the input of an SRAM clock buffer
+(``sram_clock_buffer_3/A``) that the hook hangs on a trunk net after the
+tree is built. The setting was not taken into the flow.
+
 What comes next
 ===============
 

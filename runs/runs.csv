@@ -21,3 +21,4 @@ route-2,(after 3898914),detailed route (stopped),n/a,n/a,n/a,n/a,6354,n/a,n/a,it
 cts-8,2b92628,clock tree,-36.7,-115.3,6.4,n/a,n/a,n/a,97584,trunk rule of double spacing alone; insertion 384.7 ps and skew 66.1 ps at SS; 52 tree pins over 60 ps at TT
 grt-8,2b92628,global route,-60.7,-238.6,-0.2,0,n/a,n/a,98834,hold repaired at this stage (261 buffers); 959408 um; own clock script on the estimate: 463.1 ps insertion and 127.6 ps skew at SS
 route-3,2b92628,detailed route (stopped),n/a,n/a,n/a,n/a,45059,n/a,n/a,iteration 0 in 35 min: no Rect Only marker (route-2: 8597); stopped in iteration 1 at the end of the session
+cts-9,(trial after 7e0bff2),clock tree trial,-21.9,-38.4,6.6,n/a,n/a,n/a,n/a,-distance_between_buffers 50: insertion 393.9 ps and skew 74.5 ps at SS; 63 tree pins over 60 ps at TT; 2164 hold buffers; not taken
