@@ -99,10 +99,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/connect_supplies.tcl
 # Setup margins by stage (ps)
 # ============================================================================
 
-# Placeholders until correlation on this block sets them: each stage repairs
-# to this much positive slack to cover what the next stage loses. ORFS erases
-# its own SETUP_SLACK_MARGIN outside the stages it knows, so the hooks pass
-# these on.
+# Each stage repairs to this much positive slack to cover what the next
+# stage loses. On the routed layout of run route-4 the worst setup slack at
+# SS fell by 7.3 ps from the tree's placement estimate to extraction (-33.6
+# to -40.8 ps), well inside the tree's 25 ps. Global-route parasitics read
+# that layout 20 ps pessimistic (-60.7 ps), because they overstate the clock
+# tree, so the global-route margin stays small. ORFS erases its own
+# SETUP_SLACK_MARGIN outside the stages it knows, so the hooks pass these on.
 export FLOW_SETUP_MARGIN_PLACE = 40
 export FLOW_SETUP_MARGIN_CTS   = 25
 export FLOW_SETUP_MARGIN_GRT   = 10

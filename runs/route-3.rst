@@ -142,3 +142,100 @@ Hold is repaired and the route stays clean; the setup repair loses more
 to the hold buffers and moved neighbours than it gains. The script is not
 in the flow: it has not run on this block, whose first ECO route would
 show whether the untouched nets are kept at this size.
+
+Run signoff-1: the whole sign-off on the final layout
+=====================================================
+
+``signoff run signoff/ulmac.toml -j 6 --record`` on the layout of
+route-4, both modes and the three corners, 56 minutes (13.6 GB peak).
+The tool's verdict::
+
+    SIGNOFF FAIL ulmac (not signed off): 7 passed; failed: equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open: gatesim, power, ir, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every group in the "failed" list passed all its items and failed only on
+its own pending row (``nothing fails under the pending row ...: remove
+the row``), since those rows were written before any final layout
+existed; they are removed. The run wrote ``runs/signoff.csv``. Notes the
+tool gives with passing groups: lvs traced the GDS's metal and vias to the
+cells' pins (the kit has no LVS deck) with the SRAMs as black boxes; drc
+ran the deck on 122 of the die's 609 windows and leaves 76,775 markers in
+17 rules that stock blocks break too unjudged; equiv and rtl compared with
+``scan_en`` and ``test_mode`` at 0 and left ``scan_out`` out; the kit has
+no antenna rules. The open items, each in ``signoff/pending``::
+
+    fail setup/func/SS: -0.03705 ns (at least 0), encoder_ready to u_staging_ring.free_q[10]$_SDFF_PN1_/D; 22 of 36935 endpoints miss, by 0.2256 ns in all
+    fail hold/func/FF: -0.011909 ns (at least 0), scan_in[0] to u_staging_ring.g_bank[0].read_data_q[68]$_SDFF_PN0_/SI; 23 of 36929 endpoints miss, by 0.08563 ns in all
+    fail removal/shift/SS: -0.45788 ns (at least 0), presetn to u_apb_reset_sync.stage1_n$_DFF_PN0_/RESETN; 4 of 4 endpoints miss, by 0.9496 ns in all
+    fail hold/shift/SS: -0.48639 ns (at least 0), scan_in[14] to u_apb_registers.hold_address[9]$_SDFF_PN0_/SI; 83 of 36935 endpoints miss, by 25.96 ns in all
+    fail slew/func/SS: 108 pins over; worst _093315_/A2 0.4079 ns (at most 0.32), _092771_/B1 0.4066 ns (at most 0.32)
+    fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_in[0], scan_in[13], scan_in[14], scan_in[8], scan_in[9]
+    fail slew/func/TT: 143.94 ps (at most 60), u_read_tracker.r_data_q[125]$_SDFF_PN0_/CLK; 15 of 17562 pins over
+    fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL (54345 errors), after: ERROR cycle 0: scan_out not held 0
+    error run: the workload test=workload fails on the final netlist: BENCH FAIL (54345 errors), after: ERROR cycle 0: scan_out not held 0
+
+Diagnosis:
+
+- Gate-level simulation, power and IR drop: the bench requires
+  ``scan_out`` to stay 0. The RTL and the synthesized netlist tie it to 0,
+  but in the stitched netlist each chain's last flop drives its
+  ``scan_out`` in the functional mode too, so every run fails at cycle 0,
+  and the power and IR checks, which run the workload on this netlist,
+  cannot run. The interface gives no value of ``scan_out`` outside shift;
+  the bench's check and the specification must agree on one.
+- Shift-mode hold and removal: the flow repairs hold under the functional
+  constraints alone, and in the shift mode the APB registers are clocked
+  from ``clk`` through the test clock mux, late against the scan inputs,
+  which the shift constraints time from 0. The shift constraints also lack
+  the functional mode's exceptions on ``presetn`` and ``rst_n``.
+- Setup: the ``encoder_ready`` paths into the free-space count, as at every
+  stage since grt-4.
+- Slew: pins over 320 ps on scan links from the staging ring's read-data
+  flops and on one fanout net; the global-route repair has no slew margin.
+- Clock-pin slew: the leaves sized on the placement estimate (above).
+
+Trials cts-10 to cts-13: the tree's slow-corner insertion
+=========================================================
+
+Tree trials on the placed database of cts-8 (4 threads, not in the flow),
+judged with the own clock check at the tree stage. On cts-8 the whole tree
+is late, not one branch: the median sink arrives at 352.9 ps at SS and
+11,868 of 17,495 sinks are over 350 ps. The latest sink
+(``u_lcp_scheduler.bsr_level_q[12]``, 384.7 ps) passes the root buffer,
+six delay buffers in series (123.5 ps), a fanout-2 tree of seven buffers
+and two trunk nets stretched to 82 x 50 and 107 x 53 um by the SRAM clock
+buffers hung on them; 302 ps of the path is cells and 82 ps wire. The
+delay buffers pad every branch to the slowest unpadded one, the gate tree:
+the builder groups the 253 clock gates four at a time within 168 um, five
+levels with up to 65 um to a gate, and the staging ring's bank-3 read gate
+arrives at 373.7 ps::
+
+    trial   change                                         SS insertion / skew / ports   TT pins > 60 ps   hold buffers   WNS / TNS (ps)
+    cts-8   as committed                                   384.7 / 66.1 / 23.2           52                1,222          -36.7 / -115.3
+    cts-10  gates grouped up to 10 within 50 um            368.3 / 66.1 / 27.7           60                1,944          -19.9 / -34.1
+    cts-11  cts-10, SRAM buffer beside its feeding buffer  396.6 / 93.2 / 21.6           65                4,442          -24.5 / -75.7
+    cts-12  cts-11, SRAM wire rebuffered every 60 um       366.7 / 64.0 / 21.6           63                3,294          -24.5 / -76.1
+    cts-13  cts-10, clock gates not stacked                380.7 / 88.2 / 39.5           59                1,765          -25.4 / -49.5
+
+Cts-10 takes one level out of the gate tree; the latest sink is then set
+by the stretched trunk nets. Cts-11 confirms that (the ungated registers'
+latest falls to 353.0 ps) but leaves the reorder SRAMs 124 um from one
+buffer, and cts-12's repeaters make that SRAM the latest sink. None
+reaches 350 ps on the placement estimate, which itself reads the tree
+46 ps early, and none has been global-routed, so none is in the flow.
+
+What comes next
+===============
+
+- Settle ``scan_out`` outside shift in the specification and the bench, so
+  that gate-level simulation, power and IR drop can run on the final
+  netlist.
+- Rebuild the clock tree on an estimate that matches extraction: the
+  clock wire RC of the set-up files, or a tree judged on global-route
+  parasitics, which read it 32 ps late where the placement estimate read
+  it 46 ps early; spread the clock gates of interleaved registers.
+- Repair hold in both modes, give the shift constraints the reset-port
+  exceptions of the functional mode, buffer the ``scan_in`` ports after
+  stitching, and repair slew at global route with a margin.
+- Every such change reruns the route (4 h 34 min here); the channel
+  search's pin density and the command queue's gate cluster, where most of
+  the router's last iterations went, are to be eased before it.

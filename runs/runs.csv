@@ -23,3 +23,5 @@ grt-8,2b92628,global route,-60.7,-238.6,-0.2,0,n/a,n/a,98834,hold repaired at th
 route-3,2b92628,detailed route (stopped),n/a,n/a,n/a,n/a,45059,n/a,n/a,iteration 0 in 35 min: no Rect Only marker (route-2: 8597); stopped in iteration 1 at the end of the session
 cts-9,(trial after 7e0bff2),clock tree trial,-21.9,-38.4,6.6,n/a,n/a,n/a,n/a,-distance_between_buffers 50: insertion 393.9 ps and skew 74.5 ps at SS; 63 tree pins over 60 ps at TT; 2164 hold buffers; not taken
 route-4,2b92628,detailed route and finishing,-37.1,-225.6,-11.9,0,0,n/a,98834,17 router iterations in 4 h 28 min to 0 violations; WNS/TNS/hold from signoff-1 on the extracted layout (hold: functional mode at FF); own clock check 430.8 ps insertion and 119.8 ps skew at SS
+signoff-1,(after 4040dde),whole sign-off on route-4,-37.1,-225.6,-486.4,0,0,14684,98834,SIGNOFF FAIL on pending rows written before the layout (removed); open: gatesim power ir slack clocks electrical; 56 min at -j 6
+cts-10,(trial after 4040dde),clock tree trial,-19.9,-34.1,n/a,n/a,n/a,n/a,n/a,clock gates grouped up to 10 within 50 um: insertion 368.3 ps and skew 66.1 ps at SS; 60 tree pins over 60 ps at TT; 1944 hold buffers; not global-routed

@@ -10,7 +10,7 @@ and back, and packs it with MAC subheaders, a short BSR and padding into a
 32 KB staging ring that the encoder drains. It is a hard macro on ASAP7 at
 1.1 GHz, built flat with OpenROAD-flow-scripts, with 13 SRAM macros.
 
-![Placed layout](doc/images/ulmac_placed.png)
+![Routed layout, run route-4](doc/images/ulmac_final.png)
 
 The specification, interface and review table are in `doc/`
 (`specification.rst`, `interface.rst`, `design_review.rst`,
@@ -19,19 +19,15 @@ The specification, interface and review table are in `doc/`
 ## Status
 
 The RTL is frozen (specification, section RTL freeze) with its outline and
-die-area goal. The flow from the frozen RTL has been run through the clock
-tree and global routing at the current commit (runs `cts-8` and `grt-8` of
-`runs/route-2.rst`). Detailed routing has not yet finished within a
-session: on the previous tree the router took 2 h 45
-min for five iterations and was left with 6,354 violations, 4,406 of them
-Rect Only markers that the clock trunks' double-width rule caused and that
-did not fall (run `route-2`); the trunk rule is now double spacing alone,
-and the first iteration on the new global route (run `route-3`, stopped
-with the session) left 45,059 violations and no Rect Only marker.
-There is no routed database, GDS or hand-off view yet, and the whole
-`signoff run` has not run on a final layout. The block is **not signed
-off**. `signoff/pending` lists every check that waits for the final layout
-and every own check with its latest figure.
+die-area goal. The block has been taken through the whole flow to GDS for
+the first time (run `route-4` of `runs/route-3.rst`, flow at commit
+2b92628, 12 threads): the detailed route ended with no violation after 17
+iterations in 4 h 28 min, with no antenna violation, and the finishing
+stage wrote the GDS, the extracted SPEF and the hand-off views. The whole
+`signoff run` has run on that layout in both modes and all three corners
+(run `signoff-1`). The block is **not signed off**: every miss stands in
+`signoff/pending` with its figure and cause, and the list below names the
+open ones.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -39,44 +35,50 @@ Closed:
 - bench (12 runs, BENCH PASS), coverage in CI (lines and branches above 90%), mutants and the throughput goal
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
 - floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps, 40 um apart along each strap on the strap nearest each 40 um column (`signoff/ulmac.power.toml`, 70 points)
-- 16 scan chains stitched by placement and regrouped by clock leaf after the tree (hold buffers 15,849 down to 1,964); shift simulation passes through all 16 regrouped chains on the tree-stage database of run `cts-4`
-- global routing with no overflow (run `grt-4`, 986 mm of wire, 18.7% of capacity)
+- 16 scan chains stitched by placement and regrouped by clock leaf after the tree; the shift simulation passes through all 16 chains of the final netlist
+- global and detailed routing on M2 to M7 with no violation and no antenna violation, fill cells, GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner (run `route-4`)
+- correlation: global-route wire capacitance within 0.3% of extraction, post-tree setup slack within 7.3 ps of the extracted slack (own check on run `route-4`)
+- sign-off groups whose every item passes on the final layout (run `signoff-1`, which failed them only on pending rows written before the layout existed, now removed): placement, macros, grid, routing, antenna, drc (122 of 609 windows), lvs (metal trace, no device deck in the kit), equiv, rtl, structure, crossings, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, goals, design, size, lock
 
 Open:
-- detailed routing (about three hours at this size), antenna repair, fill, GDS, hand-off views
-- the whole `signoff run` in both modes and every corner, and the own checks on the final layout (clocks with extraction, correlation, scan shift on the final netlist)
-- clock tree: with trunks of double spacing alone, the tree stage reads insertion 384.7 ps at SS against 350 (skew 66.1 ps passes) and 52 tree pins over the 60 ps typical slew (worst 82.9 ps) on placement parasitics (run `cts-8`); with the double-width trunks of run `cts-7` it read 356.8 ps, 60.3 ps and no slew over, but did not route; on global-route parasitics the `cts-8` tree reads 463.1 ps and 127.6 ps (run `grt-8`); extraction has not yet shown which stands
-- setup after global routing: WNS -60.7 ps, TNS -238.6 ps at SS (run `grt-8`), on the `encoder_ready` paths into the staging ring's free-space count, whose register is clocked 70 ps before the mean
-- a timing ECO after routing: tried as a finishing hook, it rerouted every net of the design (`runs/route-2.rst`), so hold is closed at global route instead
+- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps); the tree is built on a placement estimate that read 384.7 ps (run `cts-8`)
+- setup: WNS -37.1 ps at SS (22 endpoints, TNS -225.6 ps), on `encoder_ready` into the staging ring's free-space count
+- hold: up to -11.9 ps in the functional mode on the chain head fed by `scan_in[0]`; in the shift mode -486 ps on scan-in paths into the APB registers (83 endpoints at SS), which no stage repairs because hold is repaired under the functional constraints only
+- removal in the shift mode: `presetn` to the APB reset synchronizer, -458 ps at SS, where the shift constraints lack the functional mode's exceptions on the reset ports
+- slew: 108 pins over the 320 ps limit at SS (worst 407.9 ps), 24 at TT, 32 at FF; five `scan_in` ports reach their chain's first flop without a buffer
+- gate-level simulation of the final netlist, and with it power and static IR drop, which run the workload on that netlist: every bench run fails at cycle 0, because the bench requires `scan_out` to stay 0, which holds for the RTL (where `scan_out` is tied to 0) but not once the chains are stitched
+- a timing ECO after routing (see Known weaknesses)
 
 ## Targets and results
 
-Figures come from the runs of `runs/route-2.rst` (flow at commit 2b92628
-for `cts-8` and `grt-8`, 12 threads) and `runs/route-1.rst` (at b54c943 for
-`cts-7`), the `signoff` function run at commit 3170c33 and run `place-3`,
-as each row says. SRAM timing rests
-on typical-only views, so macro-path figures are estimates.
+Figures come from run `route-4` (flow at commit 2b92628, 12 threads; its
+tree and global route are runs `cts-8` and `grt-8` of `runs/route-2.rst`,
+kept by content hash), the whole `signoff run` on its layout (run
+`signoff-1`, `runs/route-3.rst`) and the own checks on the same layout, as
+each row says. SRAM timing rests on typical-only views, so macro-path
+figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 909 ps | WNS -60.7 ps, TNS -238.6 ps after global route (missed); -36.7 ps, TNS -115.3 ps after the tree | runs `grt-8`, `cts-8` |
-| Hold | 0 ps | +6.4 ps after the tree's repair (1,222 buffers); -0.2 ps after the global-route stage's repair (261 more buffers) | runs `cts-8`, `grt-8` |
-| Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; `signoff --early` sdc check passes | CI |
-| Insertion delay / skew | 350 / 80 ps | 384.7 / 66.1 ps at SS, 272.5 / 53.9 at FF, 310.0 / 57.9 at TT (placement parasitics; SS insertion missed); 463.1 / 127.6 at SS on global-route parasitics (missed) | run `cts-8` own clock check; run `grt-8` with a copy of it on the global-route estimate |
-| Port registers about the mean | 45 ps | 23.2 ps at SS | run `cts-8`, own clock check |
-| Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; `signoff --early` passes | CI |
-| SLVT share | at most 35% | 6.27% of 98,834 logic cells after global routing | run `grt-8`, own cell-list check |
-| Instances | at most 100,000 (sign-off size) | 98,834 logic cells after global routing (plus 9,294 taps), 1,166 below the ceiling | run `grt-8`, own cell-list check |
-| Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.57%; die 57,364 um2 | own utilization check |
-| Signal layers | M2 to M7, M8 and M9 power | global route on M2 to M7 (clock nets on M4 to M7), no overflow | run `grt-8` |
-| Static IR drop | at most 2% per rail | feed points written; not measured (no final layout) | open |
-| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 | runs `place-3` and `cts-4` (regrouped chains, with hold buffers) |
-| Wire capacitance, GR against extraction | within 10% | not measured (no extraction yet) | open |
-| Post-CTS WNS against routed WNS | within 25 ps | not measured (no routed database) | open |
-| Cell lists | no instance outside | 0 outside at floorplan, placement, tree and global route | own cell-list check |
+| Core clock at SS | 909 ps | WNS -37.1 ps, TNS -225.6 ps, 22 endpoints (missed) | run `signoff-1` |
+| Hold | 0 ps | functional mode -0.5 / -7.9 / -11.9 ps at SS / TT / FF (missed); shift mode -486 ps at SS (missed) | run `signoff-1` |
+| Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; the sdc check passes | run `signoff-1` |
+| Insertion delay / skew | 350 / 80 ps | 430.8 / 119.8 ps at SS, 332.2 / 114.8 at FF, 364.1 / 115.7 at TT on the extracted layout (missed) | own clock check on run `route-4` |
+| Clock-pin slew | 60 ps at TT | 143.9 ps worst, 15 register clock pins over (117 tree pins in all) | run `signoff-1` clocks; own clock check |
+| Port registers about the mean | 45 ps | 36.7 ps at SS, 39.3 at FF, 38.0 at TT | own clock check on run `route-4` |
+| Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; the sdc check passes | run `signoff-1` |
+| SLVT share | at most 35% | 6.27% of 98,834 logic cells | own cell-list check on run `route-4` |
+| Instances | at most 100,000 (sign-off size) | 98,834 logic cells (plus 155,430 taps and fillers), 1,166 below the ceiling; the size check passes | own cell-list check; run `signoff-1` |
+| Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.41%; die 282.528 x 203.040 um, 57,364 um2 | own utilization check |
+| Signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, 786,398 um, 1,097,476 vias, no router violation; the routing check passes | run `route-4`, run `signoff-1` |
+| Static IR drop | at most 2% per rail | not measured: the power and IR checks need the workload run on the final netlist, which fails (see gate-level simulation below) | run `signoff-1` |
+| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 on the final netlist | own scan check on run `route-4` |
+| Wire capacitance, GR against extraction | within 10% | median ratio 0.997 over 7,292 nets over 20 um | own correlation check on run `route-4` |
+| Post-CTS WNS against routed WNS | within 25 ps | -33.6 ps after the tree, -40.8 ps extracted, 7.3 ps apart | own correlation check on run `route-4` |
+| Cell lists | no instance outside | 0 outside at floorplan, placement, tree, global route and the final layout | own cell-list check |
 | Payload rate | 12 x 24 / 32 = 9.0 bytes per cycle | 9.85, 24 reads outstanding | bench run `workload` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 96.7% of all, 85% in control logic | `signoff` mutants |
+| Coverage | 90% lines and branches | 99.7% lines (1,669 of 1,674), 98.8% branches (632 of 640) | run `signoff-1` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 96.7% of all (29 of 30), 85% in control logic (17 of 20) | run `signoff-1` |
 
 ## Tools
 
@@ -139,27 +141,38 @@ measure; the whole run judges that goal.
   specification records the corrected size.
 - SRAM timing rests on typical-only Liberty views with a 10% derate; every
   macro-path figure is an estimate.
-- The clock tree misses its insertion limit at the slow corner: 384.7 ps
-  against 350 on the placement parasitics it is built on (run `cts-8`;
-  356.8 ps with the double-width trunks of `cts-7`, which did not route),
-  and 463.1 ps with 127.6 ps of skew on global-route parasitics (run
-  `grt-8`); 52 tree pins exceed 60 ps of slew at TT. The tree is built and repaired on the placement estimate, on
-  which one read-tracker leaf has 8.3 fF of wire against 24.2 fF on the
-  global route; which figure the extracted layout keeps is not yet known.
+- The clock tree is built and repaired on a placement estimate that reads
+  it early: 384.7 ps of insertion and 66.1 ps of skew at SS at the tree
+  stage (run `cts-8`) against 430.8 and 119.8 ps on the extracted layout
+  (run `route-4`). Signal wires correlate within 0.3% at global route, so
+  the clock estimate (the mean RC of M5 and M6, Steiner lengths) is what
+  misleads the tree builder.
 - The own clock check reads insertion as the late (derated) arrival, 7%
   above the nominal one; the limit is held to that stricter figure.
 - Global routing keeps a 15% track reserve on M2 to M7 instead of the
   platform's 25%, to clear 36 overflowing edges beside the reorder-buffer
   macros; the stage also lets a route with overflow pass to the detailed
   router (`-allow_congestion`), which run `grt-4` did not need.
-- Detailed routing stops at iteration 30 to bound the run time; violations
-  left then stand in the router's report and in sign-off.
-- Hold is repaired at the tree stage (placement parasitics) and again at
-  global route, where 261 more buffers were needed (run `grt-8`); no
-  repair follows detailed routing, so hold changes from global route to
-  extraction stand unrepaired.
+- Detailed routing stops at iteration 30 to bound the run time. Run
+  `route-4` needed 17 iterations (4 h 28 min); its last 465 markers took
+  2 h 13 min in two spots, the densest pin area of the scheduler's channel
+  search and a cluster of the command queue's clock gates and delay
+  buffers.
+- Hold is repaired at the tree stage and at global route under the
+  functional constraints only; no repair follows detailed routing. The
+  shift mode's hold misses (scan-in paths into the APB registers, -486 ps)
+  and the small functional ones on the extracted layout stand unrepaired.
+- A timing ECO on the routed database was tried on the flow's small
+  example design only. A detailed route in a fresh session keeps every
+  net that still has wires and routes the rest, but an extraction in the
+  same session rewrites every wire and drops the router's patches, which
+  broke the earlier attempt. Hold repair then worked there; setup repair
+  made slack worse. It is not yet part of the flow.
+- Five `scan_in` ports drive their chain's first flop without a port
+  buffer: synthesis leaves the ports unloaded, and the chains are stitched
+  after the ports are buffered.
 - The `encoder_ready` input reaches the staging ring's free-space count
   through 13 levels of logic within its 365 ps budget; it is the worst
-  setup path after global routing (-60.7 ps, run `grt-8`), where the
-  capturing register is clocked 70 ps before the mean arrival that the
-  budget counts from.
+  setup path on the extracted layout (-37.1 ps, run `signoff-1`), where
+  the capturing register is clocked early against the mean arrival that
+  the budget counts from.
