@@ -165,8 +165,10 @@ the 17,558 scan flops of the synthesized netlist. ``scan_in[15:0]`` and
 ``scan_out[15:0]`` carry the chains, ``scan_en`` selects shift and opens all
 clock gates, and ``test_mode`` bypasses the reset synchronizers and clocks the
 APB domain from ``clk``. Shift runs at 100 MHz. The four reset synchronizer
-flops are outside the chains. The chains are stitched in the layout. The
-handed-over netlist holds them, and the RTL ties ``scan_out`` to 0.
+flops are outside the chains. The chains are stitched in the layout, and the
+handed-over netlist holds them. Each ``scan_out`` is the AND of its chain's
+last flop and ``test_mode``, so it stays at 0 outside test mode, as in the
+RTL, which ties it to 0.
 
 Power
 =====

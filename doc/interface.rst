@@ -125,7 +125,7 @@ have a budget of 40% of the 10 ns period.
    * - ``scan_out``
      - 16
      - out
-     - scan chain outputs, budget 40% of the period in ``func`` as well
+     - scan chain outputs, held at 0 while ``test_mode`` is 0
 
 Grant port
 ----------

@@ -134,7 +134,8 @@ The block is timed in the two modes below.
      - ``clk`` at 10 ns clocks both domains through the test clock mux
 
 In ``shift`` the clock mux (``ulmac_clock_mux``) clocks the APB domain from
-``clk``, and shift has one clock. All flip-flops except the four reset
+``clk``, and shift has one clock. ``rst_n`` and ``presetn`` are held at 1
+through the shift. All flip-flops except the four reset
 synchronizer flops form 16 chains whose lengths differ by at most one flop.
 
 Resets

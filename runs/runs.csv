@@ -25,3 +25,4 @@ cts-9,(trial after 7e0bff2),clock tree trial,-21.9,-38.4,6.6,n/a,n/a,n/a,n/a,-di
 route-4,2b92628,detailed route and finishing,-37.1,-225.6,-11.9,0,0,n/a,98834,17 router iterations in 4 h 28 min to 0 violations; WNS/TNS/hold from signoff-1 on the extracted layout (hold: functional mode at FF); own clock check 430.8 ps insertion and 119.8 ps skew at SS
 signoff-1,(after 4040dde),whole sign-off on route-4,-37.1,-225.6,-486.4,0,0,14684,98834,SIGNOFF FAIL on pending rows written before the layout (removed); open: gatesim power ir slack clocks electrical; 56 min at -j 6
 cts-10,(trial after 4040dde),clock tree trial,-19.9,-34.1,n/a,n/a,n/a,n/a,n/a,clock gates grouped up to 10 within 50 um: insertion 368.3 ps and skew 66.1 ps at SS; 60 tree pins over 60 ps at TT; 1944 hold buffers; not global-routed
+grt-9,(trial after 25ad4c8),global route and detailed-route iteration 0 (stopped),n/a,n/a,n/a,0,15007,n/a,n/a,"route-4 global-route database rerouted with reserves of 0.50 on M2, 0.35 on M3 and 0.15 above: no overflow, M2 demand 257,946 against 351,254; 15,007 markers at 60% of iteration 0 against 19,784 in route-4; stopped at 23 min (8 threads) to free memory"

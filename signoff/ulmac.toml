@@ -11,13 +11,15 @@ design  = "design.json"
 # About 100,000 cells flat with 13 macros: every tool's time-out times four
 patience = 4
 
+# A trial layout is judged from its own results folder (-D results=...)
 [vars]
 die_goal = "signoff/ulmac.die.toml"
+results  = "build/flow/results/asap7/ulmac/base"
 
 [files]
-synth = "build/flow/results/asap7/ulmac/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ulmac/base/6_final.odb"
-gds   = "build/flow/results/asap7/ulmac/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ---------------------------------------------------------------- timing
 # The longest bound is presetn to apb_pready, one pclk period

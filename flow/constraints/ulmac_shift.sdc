@@ -25,6 +25,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Both resets are held inactive through the shift
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
 # ============================================================================
 # On-chip variation
 # ============================================================================

@@ -470,7 +470,8 @@ rule scan_flops [expr { [llength $problems] == 0 && [llength $scan_flops] > 0 &&
 # ---------------------------------------------------------------- scan chains
 # Each chain runs from scan_in[k] through SI and QN pins to scan_out[k].
 # Repair can put a buffer tree on a QN net that also feeds logic, so every
-# buffer and inverter below the net is searched for the next SI pin.
+# buffer and inverter below the net is searched for the next SI pin. The
+# last flop reaches its port through the test_mode gate.
 proc next_hop { net } {
   set nets [list $net]
   set found {}
@@ -485,6 +486,8 @@ proc next_hop { net } {
       if { [string match {SDFH*} [$master getName]] && [$iterm getMTerm] eq [$master findMTerm SI] } {
         lappend found [list flop $inst [[$inst findITerm QN] getNet]]
       } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif { [string match {scan_out_gate_*} [$inst getName]] && [[$iterm getMTerm] getName] eq "A" } {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

@@ -14,13 +14,16 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------- layer adjustment
-# The platform keeps a quarter of every layer's tracks in reserve. With the
-# chains regrouped by clock leaf, run grt-3 ended its rip-up rounds with 36
-# overflowing edges at 23.5% usage, all in one gcell column beside the
-# reorder-buffer macros, and the incremental route after repair then ran
-# 50 minutes on one thread without ending. A reserve of 15% on M2 to M7
-# gives those gcells a track or two more.
-set_global_routing_layer_adjustment M2-M7 0.15
+# Half of M2 and a third of M3 are kept for pin access. With a flat reserve
+# of 15%, the global route of run route-4 put 351,000 gcell tracks of demand
+# on M2, and iteration 0 of its detailed route left 45,059 markers, over half
+# of them on M2. Rerouted with these reserves (run grt-9), the same database
+# routed with no overflow, M2 demand fell to 258,000, and iteration 0 had 24%
+# fewer markers at 60% of its work. M4 to M7 keep 15%, which cleared the
+# overflow beside the reorder-buffer macros in run grt-3.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # ---------------------------------------------------------------- clock layers
 # The tree is built and repaired on clock wires estimated on M5 and M6

@@ -290,6 +290,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
+# Outputs at 0 outside test mode
+source $::env(FLOW_ROOT)/flow/scripts/scan/gate_outputs.tcl
+scan_gate_outputs $block
+
 # ============================================================================
 # Chain file and summary
 # ============================================================================
