@@ -30,6 +30,12 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 # with the worst slack unchanged.
 export TNS_END_PERCENT = 10
 
+# Slew and capacitance are repaired 10% inside their limits. On the extracted
+# layout of run route-4, 108 pins were over the 320 ps slew limit at SS after
+# a repair that had met it on the global-route estimate.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # The stock reports time paths from inputs that select the clock ahead of
 # their reference pins, which does not finish; the hooks report slack.
 export SKIP_REPORT_METRICS = 1

@@ -119,14 +119,14 @@ ORFS_ROUTE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 cts: place
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/cts.sha256 $(FLOW_RESULTS)/4_cts.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROUTE_INPUTS) \
-	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
+	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/test_clock_balance.tcl $(FLOW_SCRIPTS)/test_mode_hold.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
 	    $(ORFS_ROUTE) do-4_1_cts do-4_cts
 
 .PHONY: grt
 grt: cts
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/grt.sha256 $(FLOW_RESULTS)/5_1_grt.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROUTE_INPUTS) \
-	    $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/post_global_route.tcl -- \
+	    $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/test_mode_hold.tcl -- \
 	    $(ORFS_ROUTE) do-5_1_grt
 	@grep -E "GRT-0096|GRT-0303|overflow" $(FLOW_LOGS)/5_1_grt.log | tail -3
 
@@ -137,12 +137,50 @@ route: grt
 	    $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "DRT-0267|Total wire length|violations" $(FLOW_LOGS)/5_2_route.log | tail -3
 
-# Fill, the final database, netlist and parasitics, and the GDS
+# Post-route repair: scan-out gates, scan-in buffers, the shift clock ahead
+# of the test clock mux, slew, and hold in both modes, rerouted
+# incrementally. A layout that needs no repair is kept as routed. Its
+# database takes the place of ORFS's fill step, whose copy of the routed
+# database it would otherwise be.
+FLOW_ECO_DIR     = $(FLOW_BUILD)/eco
+FLOW_ECO_BALANCE = $(FLOW_SCRIPTS)/test_clock_balance.tcl
+FLOW_ECO_CORES  ?= $(NUM_CORES)
+
+.PHONY: eco flow-run-eco
+eco: route
+	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/eco.sha256 $(FLOW_RESULTS)/6_1_fill.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE) $(FLOW_ECO_CORES)" \
+	    $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROUTE_INPUTS) \
+	    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan/gate_outputs.tcl $(FLOW_ECO_BALANCE) $(FLOW_SCRIPTS)/clock_trim.tcl -- \
+	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-eco
+
+# The ECO's detailed route sweeps the whole die in its first iterations and
+# needs about the memory and time of a full route's first iterations: 39 GB
+# and 39 minutes for iteration 0 with 12 threads (run eco-1), and the same
+# memory at the same point with 4 or 8 threads.
+flow-run-eco:
+	mkdir -p $(FLOW_ECO_DIR) $(FLOW_LOGS)
+	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	ECO_OUTPUT=$(FLOW_RESULTS)/6_1_fill.odb ECO_DIR=$(FLOW_ECO_DIR) \
+	ECO_FUNC_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_func.sdc ECO_SHIFT_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_shift.sdc \
+	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ECO_LAYER_RC=$(FLOW_SETUP)/layer_rc.tcl ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	ECO_GATE_OUTPUTS_TCL=$(FLOW_SCRIPTS)/scan/gate_outputs.tcl ECO_BALANCE_TCL=$(FLOW_ECO_BALANCE) \
+	ECO_CLOCK_TRIM_TCL=$(FLOW_SCRIPTS)/clock_trim.tcl CTS_BUF_LIST="$(call orfs_value,CTS_BUF_LIST)" \
+	ECO_HOLD_MARGIN=$(call orfs_value,HOLD_SLACK_MARGIN) \
+	ECO_ROUTE_ARGS="-or_seed $(call orfs_value,OR_SEED) -droute_end_iter $(call orfs_value,DETAILED_ROUTE_END_ITERATION)" \
+	NUM_CORES=$(FLOW_ECO_CORES) \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_ECO_CORES) $(FLOW_SCRIPTS)/eco.tcl \
+	    > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	@grep -E "^ *(eco|test_clock_balance|gate_outputs): " $(FLOW_LOGS)/5_4_eco.log
+
+# The final database, netlist and parasitics, and the GDS, from the ECO's
+# database
 .PHONY: final
-final: route
+final: eco
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/final.sha256 $(FLOW_RESULTS)/6_final.gds "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
-	    $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROUTE_INPUTS) -- \
-	    $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	    $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ROUTE_INPUTS) -- \
+	    $(ORFS_ROUTE) do-6_final.sdc do-6_report do-gds
 
 # ============================================================================
 # Hand-off views

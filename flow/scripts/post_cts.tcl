@@ -133,6 +133,7 @@ log_cmd estimate_parasitics -placement
 # default cap of a fifth of the instances allows (RSZ-0060)
 set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_SETUP_MARGIN_CTS)
 repair_timing_helper -max_buffer_percent 40
+source $::env(FLOW_ROOT)/flow/scripts/test_mode_hold.tcl
 detailed_placement
 global_connect
 check_placement -verbose

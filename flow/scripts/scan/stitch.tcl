@@ -208,10 +208,37 @@ foreach entry $chain_order {
 # ============================================================================
 
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set link_length 0.0
 set clock_changes 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous_net [[$block findBTerm scan_in\[$chain\]] getNet]
+
+    # The ports were buffered before the chains existed, when scan_in had no
+    # load, so each chain starts behind an input buffer of its own here.
+    set port [$block findBTerm scan_in\[$chain\]]
+    set port_net [$port getNet]
+    set previous_net ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            set previous_net [$output getNet]
+            if {$previous_net eq "NULL"} {
+                set previous_net [odb::dbNet_create $block scan_in_buffered_$chain]
+                $output connect $previous_net
+            }
+        }
+    }
+    if {$previous_net eq ""} {
+        set box [$port getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
+        set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set previous_net [odb::dbNet_create $block scan_in_buffered_$chain]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $previous_net
+    }
     set previous ""
     foreach name $chain_flops($chain) {
         set inst [$block findInst $name]
