@@ -19,8 +19,21 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_BUF_LIST         = $(SETUP_CTS_BUF_LIST_SL)
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
+# The builder counts clock gates as macro sinks and by default clusters them
+# four at a time within 168 um, which gave a five-level gate tree with leaf
+# wires up to 65 um and set the latest unpadded branch at 373.7 ps (SS, run
+# cts-8). Up to ten gates within 50 um take one level off that tree.
+export CTS_GATE_CLUSTER_SIZE     = 10
+export CTS_GATE_CLUSTER_DIAMETER = 50
+# Global routing lays long clock nets as staircases, and their wire reads
+# up to five times the tree's estimate. With a buffer at least every 80 um
+# along the tree's branches the global-route insertion fell from 418.0 to
+# 385.8 ps (runs cts-17 and cts-18), though the tree's own figure rose 10 ps.
+export CTS_BUF_DISTANCE          = 80
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    -macro_clustering_size $(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $(CTS_GATE_CLUSTER_DIAMETER) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) \
     -buf_list {$(CTS_BUF_LIST)} -apply_ndr none -dont_use_dummy_load
 
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl

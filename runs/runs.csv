@@ -26,3 +26,11 @@ route-4,2b92628,detailed route and finishing,-37.1,-225.6,-11.9,0,0,n/a,98834,17
 signoff-1,(after 4040dde),whole sign-off on route-4,-37.1,-225.6,-486.4,0,0,14684,98834,SIGNOFF FAIL on pending rows written before the layout (removed); open: gatesim power ir slack clocks electrical; 56 min at -j 6
 cts-10,(trial after 4040dde),clock tree trial,-19.9,-34.1,n/a,n/a,n/a,n/a,n/a,clock gates grouped up to 10 within 50 um: insertion 368.3 ps and skew 66.1 ps at SS; 60 tree pins over 60 ps at TT; 1944 hold buffers; not global-routed
 grt-9,(trial after 25ad4c8),global route and detailed-route iteration 0 (stopped),n/a,n/a,n/a,0,15007,n/a,n/a,"route-4 global-route database rerouted with reserves of 0.50 on M2, 0.35 on M3 and 0.15 above: no overflow, M2 demand 257,946 against 351,254; 15,007 markers at 60% of iteration 0 against 19,784 in route-4; stopped at 23 min (8 threads) to free memory"
+cts-14,(trial after 25ad4c8),clock tree trial,-23.2,-47.7,n/a,n/a,n/a,n/a,n/a,"cts-10 with far SRAMs fed through repeaters and the test clock mux balanced: 365.0 / 60.4 ps at the tree, 414.3 / 99.5 ps on the global-route estimate (SS); 56 tree pins over 60 ps at TT; 1217 hold buffers"
+cts-15,(trial after 25ad4c8),clock tree trial,-25.6,-59.5,n/a,n/a,n/a,n/a,n/a,"cts-14 with the 28 gates of 200 registers or more cloned: 336.1 / 59.4 ps at the tree, 420.7 / 123.6 on the global-route estimate; 101 tree pins over 60 ps at TT"
+cts-16,(trial after 25ad4c8),clock tree trial,-17.0,-22.7,n/a,n/a,n/a,n/a,n/a,"cts-15 with register clusters within 25 um: 352.3 / 69.7 ps at the tree; 111 tree pins over 60 ps; 1861 hold buffers; not global-routed"
+cts-17,(trial after 25ad4c8),clock tree trial,-30.8,-85.3,n/a,n/a,n/a,n/a,n/a,"cts-15 with every SRAM fed through repeaters: 329.2 / 51.8 ps at the tree, 418.0 / 120.5 on the global-route estimate; 100 tree pins over 60 ps"
+cts-18,(trial after 25ad4c8),clock tree trial,-24.2,-73.9,n/a,n/a,n/a,n/a,n/a,"cts-17 with a buffer at least every 80 um: 339.5 / 69.1 ps at the tree, 385.8 / 101.9 on the global-route estimate; 141 tree pins over 60 ps at TT; 1016 hold buffers; taken into the flow"
+cts-19,(trial after 25ad4c8),clock tree trial,-24.0,-73.3,n/a,n/a,n/a,n/a,n/a,"cts-18 with early SRAMs one level lower: 4260 hold buffers; not taken"
+eco-1,(trial after c6ac765),post-route repair on route-4 (route stopped),-18.4,-46.7,4.0,n/a,10343,n/a,n/a,"repairs on extracted and estimated parasitics: shift hold +10.7 ps, no slew over the limit; 638 cells added; detailed-route iteration 0 in 39 min (12 threads, 39 GB) with 10,343 markers, stopped in iteration 1"
+signoff-2,(after 14f12e3),gatesim power ir on eco-1p,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"repaired database of eco-1, not rerouted: gatesim runs all pass on the final netlist (fails only on its pending row); power and ir stop on the SPEF of the unrouted nets (STA-1670)"

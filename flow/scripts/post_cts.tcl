@@ -47,11 +47,108 @@ proc clock_tree_nets {root} {
 source $::env(FLOW_ROOT)/flow/scripts/clock_trim.tcl
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each macro clock pin joins the ungated register tree beside its nearest
-# leaf, so the SRAMs are clocked with their registers.
+# Each macro clock pin joins the ungated register tree near its nearest
+# leaf, ahead of the registers on its data pins.
+
+# Registers on a macro's data pins, up to three cells away
+proc sram_registers {inst} {
+    set registers [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set forward [$iterm isOutputSignal]
+        set pending [list $net]
+        for {set depth 0} {$depth < 3 && [llength $pending]} {incr depth} {
+            set next {}
+            foreach net $pending {
+                set ends {}
+                if {$forward} {
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal]} {
+                            lappend ends [$load getInst]
+                        }
+                    }
+                } elseif {[$net getFirstOutput] ne "NULL"} {
+                    set ends [list [[$net getFirstOutput] getInst]]
+                }
+                foreach end $ends {
+                    set master [$end getMaster]
+                    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                        dict set registers [$end getName] 1
+                    } elseif {![$master isBlock]} {
+                        foreach pin [$end getITerms] {
+                            if {($forward ? [$pin isOutputSignal] : [$pin isInputSignal]) && [$pin getNet] ne "NULL"} {
+                                lappend next [$pin getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return [dict keys $registers]
+}
+
+# Mean late arrival at the clock pins of a list of registers
+proc sram_register_arrival {registers} {
+    set sum 0.0
+    set count 0
+    foreach name $registers {
+        set value [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e6} {
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# Buffers from a feed net to a macro clock pin, the first beside the feed's
+# driver and the last at the pin, at most 60 um apart
+proc sram_feed {feed iterm number} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+    lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+    set gaps [expr {max(1, int(ceil(double($distance) / (60 * [$block getDbUnitsPerMicron]))))}]
+    set buffers {}
+    set input $feed
+    for {set stage 0} {$stage <= $gaps} {incr stage} {
+        set name [expr {$stage == $gaps ? "sram_clock_buffer_$number" : "sram_clock_repeater_${number}_$stage"}]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block [string map {buffer net repeater net} $name]]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {int($driver_x + double($stage) / $gaps * ($pin_x - $driver_x))}] \
+            [expr {int($driver_y + double($stage) / $gaps * ($pin_y - $driver_y))}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set input $net
+    }
+    $iterm connect $input
+    return $buffers
+}
+
+proc sram_unfeed {iterm buffers} {
+    $iterm disconnect
+    foreach buffer [lreverse $buffers] {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 set block [ord::get_db_block]
 set trees [dict create]
 set macro_count 0
+set macros {}
 foreach entry $::flow_macro_clock_pins {
     lassign $entry inst_name pin_name root_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -88,12 +185,17 @@ foreach entry $::flow_macro_clock_pins {
 
     # A macro clock pin loads a leaf like 55 register clock pins, so it gets
     # a buffer of its own beside the pin, and the legalizer moves the buffer
-    # off the macro. The buffer is fed from two levels above the chosen leaf
-    # where the tree has them, so the SRAM is clocked one tree level before
-    # its registers: its read paths start with a 240 ps clock-to-output at
+    # off the macro. Its read paths start with a 240 ps clock-to-output at
     # the slow corner, and its inputs need 50 ps of hold at every corner,
     # which cost chains of hold buffers in the narrow bank channels when the
-    # SRAM was clocked with its registers (run grt-1).
+    # SRAM was clocked with its registers (run grt-1), so it is clocked
+    # ahead of them. The buffer is fed from the lowest trunk level, two
+    # levels above the chosen leaf or higher, that still clocks the macro
+    # before the mean of its own registers. Repeaters lead from beside that
+    # level's buffer to the pin, so the trunk net gains one pin and no wire:
+    # with the buffer fed straight from its trunk net, the reorder buffer's
+    # stubs widened level-3 nets from 24 x 29 to 82 x 50 um and from
+    # 32 x 16 to 92 x 58 um, on the path of the latest registers (run cts-10).
     set leaf_driver [[$best getFirstOutput] getInst]
     set parent [[$leaf_driver findITerm A] getNet]
     set parent_driver [$parent getFirstOutput]
@@ -101,17 +203,74 @@ foreach entry $::flow_macro_clock_pins {
         set parent [[[$parent_driver getInst] findITerm A] getNet]
     }
     incr macro_count
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$macro_count]
-    set net [odb::dbNet_create $block sram_clock_$macro_count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: %s/%s on %s from %s, whose leaf driver is %.1f um away" \
-        $inst_name $pin_name [$buffer getName] [$parent getName] [expr {$best_distance / 1000.0}]]
+    set feeds {}
+    set net $parent
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+            break
+        }
+        lappend feeds $net
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set target [sram_register_arrival [sram_registers [$block findInst $inst_name]]]
+    if {$target eq ""} {
+        utl::error FLW 911 "post_cts: no registered data pin found on $inst_name"
+    }
+
+    # About 30 ps a buffer at the slow corner
+    set level 0
+    foreach feed $feeds {
+        set driver [[$feed getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set gaps [expr {max(1, int(ceil(double(abs($x - $pin_x) + abs($y - $pin_y)) / (60 * [$block getDbUnitsPerMicron]))))}]
+        set estimate [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + 30.0 * ($gaps + 1)}]
+        if {$estimate <= $target - 5.0 || $level == [llength $feeds] - 1} {
+            break
+        }
+        incr level
+    }
+    set buffers [sram_feed [lindex $feeds $level] $iterm $macro_count]
+    lappend macros [list $iterm $macro_count $feeds $level $target $buffers]
 }
+
+# Each macro is checked against its registers and fed one level higher
+# while it arrives after their mean
+proc sram_macro_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+for {set round 1} {$round <= 3 && [llength $macros]} {incr round} {
+    estimate_parasitics -placement
+    set checked {}
+    set moved 0
+    foreach macro $macros {
+        lassign $macro iterm number feeds level target buffers
+        if {[sram_macro_arrival $iterm] > $target && $level < [llength $feeds] - 1} {
+            sram_unfeed $iterm $buffers
+            incr level
+            set buffers [sram_feed [lindex $feeds $level] $iterm $number]
+            incr moved
+        }
+        lappend checked [list $iterm $number $feeds $level $target $buffers]
+    }
+    set macros $checked
+    if {$moved == 0} {
+        break
+    }
+}
+if {[llength $macros]} {
+    estimate_parasitics -placement
+}
+foreach macro $macros {
+    lassign $macro iterm number feeds level target buffers
+    puts [format "post_cts: %s/%s on %s from %s through %d buffers, %.1f ps against its registers' %.1f ps" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[lindex $buffers end] getName] \
+        [[lindex $feeds $level] getName] [llength $buffers] [sram_macro_arrival $iterm] $target]
+}
+
+# ---------------------------------------------------------------- test clock mux
+source $::env(FLOW_ROOT)/flow/scripts/test_clock_balance.tcl
 
 detailed_placement
 

@@ -20,6 +20,54 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $resized clock gates resized to [$gate_master getName]"
 
+# ---------------------------------------------------------------- gate clones
+# A gate of 200 registers or more is cloned, and its registers are split in
+# two at the median of their longer extent, each half on a gate of its own.
+# The gated tree of one such gate spans its registers' two groups: on run
+# cts-14 its middle net reached 64 x 42 um, slewed 83 ps at the typical corner,
+# and the branch read 60 ps of wire on global-route parasitics (run cts-10).
+set cloned 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $loads] < 200} {
+        continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set half [expr {[llength $loads] / 2}]
+    set second [lrange [lsort -integer -index $axis $loads] $half end]
+
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_clone]
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $second {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    incr cloned
+}
+puts "pre_cts: $cloned clock gates of 200 registers or more cloned"
+
 # The placer pulls a clock gate toward its enable logic, up to 100 um from
 # its registers. Each gate moves to the centre of its registers before the
 # tree is built, which keeps the gated branches short and lets the gate's

@@ -8,7 +8,7 @@
 # In the test modes the APB registers take clk through the test clock mux.
 # The tree builder balances the mux's clk input as a leaf, with delay
 # buffers up to the arrival of the register leaves, and the pclk tree
-# behind the mux then adds its own depth. On the tree of trial T1 the APB
+# behind the mux then adds its own depth. On the tree of run cts-10 the APB
 # registers were clocked 345 ps after the core registers in the shift mode
 # (slow corner). The padding is removed here, and where that is not enough
 # the mux input is fed from a higher level of the tree through repeaters.

@@ -7,7 +7,7 @@
 # timed on pclk, and the scan input and scan links into them (false paths
 # between the clocks there) get no hold repair. In the shift mode they are
 # clocked from clk through the mux: run signoff-1 read 83 shift-mode hold
-# misses on them, and the balanced tree of trial cts-14 still one, from
+# misses on them, and the balanced tree of run cts-14 still one, from
 # scan_in[8]. Hold is therefore repaired once more with test_mode at 1,
 # where those registers take clk as in the shift mode. Setup is left to the
 # functional repair: APB paths timed on clk at 909 ps fail setup here by

@@ -19,15 +19,26 @@ The specification, interface and review table are in `doc/`
 ## Status
 
 The RTL is frozen (specification, section RTL freeze) with its outline and
-die-area goal. The block has been taken through the whole flow to GDS for
-the first time (run `route-4` of `runs/route-3.rst`, flow at commit
-2b92628, 12 threads): the detailed route ended with no violation after 17
-iterations in 4 h 28 min, with no antenna violation, and the finishing
-stage wrote the GDS, the extracted SPEF and the hand-off views. The whole
-`signoff run` has run on that layout in both modes and all three corners
-(run `signoff-1`). The block is **not signed off**: every miss stands in
-`signoff/pending` with its figure and cause, and the list below names the
-open ones.
+die-area goal. The block has been taken through the whole flow to GDS once
+(run `route-4` of `runs/route-3.rst`, flow at commit 2b92628, 12 threads):
+the detailed route ended with no violation after 17 iterations in 4 h 28
+min, with no antenna violation, and the finishing stage wrote the GDS, the
+extracted SPEF and the hand-off views. The whole `signoff run` has run on
+that layout in both modes and all three corners (run `signoff-1`). The block
+is **not signed off**: every miss stands in `signoff/pending` with its
+figure and cause, and the list below names the open ones.
+
+Since route-4 the flow has gained the fixes that its sign-off called for,
+each tried on route-4's databases (`runs/eco-1.rst`) but not yet carried
+through a whole run: each `scan_out` is gated with `test_mode`, so the
+final netlist keeps the RTL's 0 in functional operation (gate-level
+simulation then passes on every run, run `signoff-2`); every scan input is
+buffered at stitching; the shift constraints hold both resets inactive; the
+tree is that of trial `cts-18`, with the test clock mux input balanced
+against the core tree; hold is repaired a second time with `test_mode` at 1
+at the tree and at global route; slew is repaired 10% inside its limit; the
+global route keeps half of M2 and a third of M3 for pin access; and a
+post-route repair stage (`eco`) mends what is left on the routed layout.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -40,14 +51,14 @@ Closed:
 - correlation: global-route wire capacitance within 0.3% of extraction, post-tree setup slack within 7.3 ps of the extracted slack (own check on run `route-4`)
 - sign-off groups whose every item passes on the final layout (run `signoff-1`, which failed them only on pending rows written before the layout existed, now removed): placement, macros, grid, routing, antenna, drc (122 of 609 windows), lvs (metal trace, no device deck in the kit), equiv, rtl, structure, crossings, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, goals, design, size, lock
 
-Open:
-- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps); the tree is built on a placement estimate that read 384.7 ps (run `cts-8`)
-- setup: WNS -37.1 ps at SS (22 endpoints, TNS -225.6 ps), on `encoder_ready` into the staging ring's free-space count
-- hold: up to -11.9 ps in the functional mode on the chain head fed by `scan_in[0]`; in the shift mode -486 ps on scan-in paths into the APB registers (83 endpoints at SS), which no stage repairs because hold is repaired under the functional constraints only
-- removal in the shift mode: `presetn` to the APB reset synchronizer, -458 ps at SS, where the shift constraints lack the functional mode's exceptions on the reset ports
-- slew: 108 pins over the 320 ps limit at SS (worst 407.9 ps), 24 at TT, 32 at FF; five `scan_in` ports reach their chain's first flop without a buffer
-- gate-level simulation of the final netlist, and with it power and static IR drop, which run the workload on that netlist: every bench run fails at cycle 0, because the bench requires `scan_out` to stay 0, which holds for the RTL (where `scan_out` is tied to 0) but not once the chains are stitched
-- a timing ECO after routing (see Known weaknesses)
+Open (figures from route-4 and signoff-1 unless named):
+- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps). The flow's new tree (trial `cts-18`) reads 385.8 and 101.9 ps on the global-route estimate, which read route-4's tree 32 ps later than extraction, and has 141 tree pins over 60 ps at TT on the placement estimate
+- setup: WNS -37.1 ps at SS (22 endpoints, TNS -225.6 ps), on `encoder_ready` into the staging ring's free-space count; the repair stage reached -18.4 ps on its estimates (run `eco-1`)
+- hold: up to -11.9 ps in the functional mode on the chain head fed by `scan_in[0]`, and -486 ps in the shift mode on scan links into the APB registers (83 endpoints at SS), which the tree clocked 480 ps late through the test clock mux in shift; both are repaired in the new flow and by the repair stage on its estimates, not yet on a routed layout
+- removal in the shift mode from `presetn` (-458 ps at SS): the shift constraints now hold the resets at 1, not yet judged by a sign-off run
+- slew: 108 pins over the 320 ps limit at SS (worst 407.9 ps), 24 at TT, 32 at FF; five `scan_in` ports without a buffer
+- gate-level simulation on a routed layout, and with it power and static IR drop: on route-4 the bench fails at cycle 0 (`scan_out` not held at 0); on the repaired database of eco-1, not rerouted, every run passes but power and IR cannot read the extraction of its unrouted nets (run `signoff-2`)
+- the repair stage's detailed route sweeps the whole die (39 min and 39 GB for its first iteration with 12 threads), so it is no quick patch on this block; it did not finish on route-4
 
 ## Targets and results
 
@@ -149,28 +160,32 @@ measure; the whole run judges that goal.
   misleads the tree builder.
 - The own clock check reads insertion as the late (derated) arrival, 7%
   above the nominal one; the limit is held to that stricter figure.
-- Global routing keeps a 15% track reserve on M2 to M7 instead of the
-  platform's 25%, to clear 36 overflowing edges beside the reorder-buffer
-  macros; the stage also lets a route with overflow pass to the detailed
-  router (`-allow_congestion`), which run `grt-4` did not need.
+- Global routing keeps half of M2 and a third of M3 for pin access and 15%
+  of M4 to M7 (trial `grt-9`: no overflow, 24% fewer markers part-way
+  through the first router iteration); whether this shortens the later
+  router iterations is not known until the next full route. The stage
+  also lets a route with overflow pass to the detailed router
+  (`-allow_congestion`), which run `grt-4` did not need.
 - Detailed routing stops at iteration 30 to bound the run time. Run
   `route-4` needed 17 iterations (4 h 28 min); its last 465 markers took
   2 h 13 min in two spots, the densest pin area of the scheduler's channel
   search and a cluster of the command queue's clock gates and delay
   buffers.
-- Hold is repaired at the tree stage and at global route under the
-  functional constraints only; no repair follows detailed routing. The
-  shift mode's hold misses (scan-in paths into the APB registers, -486 ps)
-  and the small functional ones on the extracted layout stand unrepaired.
-- A timing ECO on the routed database was tried on the flow's small
-  example design only. A detailed route in a fresh session keeps every
-  net that still has wires and routes the rest, but an extraction in the
-  same session rewrites every wire and drops the router's patches, which
-  broke the earlier attempt. Hold repair then worked there; setup repair
-  made slack worse. It is not yet part of the flow.
-- Five `scan_in` ports drive their chain's first flop without a port
-  buffer: synthesis leaves the ports unloaded, and the chains are stitched
-  after the ports are buffered.
+- Before detailed routing, hold is repaired under the functional
+  constraints and once more with `test_mode` at 1, which clocks the APB
+  registers from `clk` as in the shift mode; the shift constraints
+  themselves are read only by the repair stage after routing, in a child
+  session, since OpenROAD holds one set of constraints at a time.
+- The repair stage after routing (`eco`) reroutes only the nets it
+  changes, but OpenROAD's detailed router still sweeps the whole die in its
+  first iterations: on route-4 (run `eco-1`) iteration 0 took 39 min and
+  39 GB with 12 threads and left 10,343 markers, and the run was stopped in
+  iteration 1. The stage skips the route when nothing needs repair, so the
+  flow aims to leave it nothing. Its repairs run on extracted parasitics
+  for unchanged nets and on placement estimates for changed ones.
+- The tree trials judge trees on the global-route estimate, which read
+  route-4's tree 32 ps later than extraction; no trial tree has been
+  extracted.
 - The `encoder_ready` input reaches the staging ring's free-space count
   through 13 levels of logic within its 365 ps budget; it is the worst
   setup path on the extracted layout (-37.1 ps, run `signoff-1`), where
