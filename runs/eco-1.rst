@@ -158,6 +158,61 @@ of signoff-1's gate-level miss is removed. The row stays in
 eco-1p is not one. Power and IR drop read the sign-off's own extraction,
 which cannot describe the 1,259 unrouted nets, so neither has a figure yet.
 
+Run grt-10: the flow from set-up to global route
+================================================
+
+Run grt-10 is ``make grt`` with 12 threads on the files of commit df4a849,
+from the set-up on. Every stage ran again, since the set-up's generated
+layer file and both constraint files had changed. The stitching gated all
+16 scan outputs, gave every chain an input buffer, and built 16 chains of
+1,097 and 1,098 flops with 3 crossings between the clk and mux branches.
+
+The tree stage cloned 28 gates, fed the 13 SRAMs through 2 to 6 repeaters
+each, 3 to 57 ps ahead of their registers' mean, and balanced the test
+clock mux input to 19.5 ps after the core registers, within its 20 ps
+tolerance, after removing 17 delay buffers. Its functional hold repair took
+4,611 buffers (2,616 endpoints, from -35.9 ps), most of them on the read
+tracker's data registers and the staging ring's SRAM write data, and the
+repair with test_mode at 1 took 10 more for 3 endpoints into the APB
+registers (from -67.5 ps). The global route had no overflow and put
+256,714 of demand on M2. Its test_mode hold repair found 1 endpoint.
+
+The figures at each stage (SS, ps)::
+
+    stage          setup WNS   setup TNS   hold WNS
+    tree             -29.7       -81.4       -0.1
+    global route     -50.2      -213.4        0.0
+
+The own clock check on the tree (placement estimate) and the same check on
+the global-route estimate read::
+
+    estimate       insertion SS   skew SS   port spread SS   TT pins > 60 ps
+    placement         334.8         65.3         26.5          117 (worst 84.2)
+    global route      403.9        119.6         35.6          not read
+
+At the tree the slow, fast and typical corners all meet the insertion,
+skew and port limits. On the global-route estimate the latest register is
+``u_descriptor_engine.last_q`` and the earliest pin is a staging-ring SRAM,
+which the SRAM step clocks ahead of its registers, so the skew is set by
+the SRAM lead and the tree's late tail together. On route-4 this estimate
+read 32 ps later than extraction, which would leave about 372 ps of
+insertion and a skew still over 80 ps. The worst setup path is again
+``encoder_ready`` into ``u_staging_ring.free_q[10]``. The detailed route of
+this database was not started, since it would not have ended within the
+session.
+
+Held-net route trial eco-2
+==========================
+
+The route of eco-1's 1,259 changed nets was tried a second way, with every
+other routed net held as special wiring in a scratch database read from
+DEF, so that the router cannot rip it up, and the guides of the changed
+nets only. Pin access took about 4 minutes and the first tenths of
+iteration 0 under a minute each, but single routing windows then ran for
+10 to 20 minutes on one or two threads: iteration 0 had reached 70% with
+746 markers after 43 minutes. It was left running and is not part of the
+flow.
+
 What comes next
 ===============
 

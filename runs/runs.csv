@@ -34,3 +34,5 @@ cts-18,(trial after 25ad4c8),clock tree trial,-24.2,-73.9,n/a,n/a,n/a,n/a,n/a,"c
 cts-19,(trial after 25ad4c8),clock tree trial,-24.0,-73.3,n/a,n/a,n/a,n/a,n/a,"cts-18 with early SRAMs one level lower: 4260 hold buffers; not taken"
 eco-1,(trial after c6ac765),post-route repair on route-4 (route stopped),-18.4,-46.7,4.0,n/a,10343,n/a,n/a,"repairs on extracted and estimated parasitics: shift hold +10.7 ps, no slew over the limit; 638 cells added; detailed-route iteration 0 in 39 min (12 threads, 39 GB) with 10,343 markers, stopped in iteration 1"
 signoff-2,(after 14f12e3),gatesim power ir on eco-1p,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"repaired database of eco-1, not rerouted: gatesim runs all pass on the final netlist (fails only on its pending row); power and ir stop on the SPEF of the unrouted nets (STA-1670)"
+grt-10,df4a849,set-up to global route (12 threads),-50.2,-213.4,0.0,0,n/a,n/a,n/a,"new tree at the tree stage: 334.8 ps insertion and 65.3 ps skew at SS, 117 tree pins over 60 ps at TT; on the global-route estimate 403.9 and 119.6 ps; 4611 hold buffers at the tree; M2 demand 256,714, no overflow"
+eco-2,(trial after df4a849),held-net route of eco-1 (stopped),n/a,n/a,n/a,n/a,746,n/a,n/a,"changed nets routed with every other net held as special wiring: iteration 0 at 70% after 43 min, single windows running 10 to 20 min"

@@ -39,6 +39,10 @@ against the core tree; hold is repaired a second time with `test_mode` at 1
 at the tree and at global route; slew is repaired 10% inside its limit; the
 global route keeps half of M2 and a third of M3 for pin access; and a
 post-route repair stage (`eco`) mends what is left on the routed layout.
+The flow has run on these files from the set-up to global route (run
+`grt-10` of `runs/eco-1.rst`, commit df4a849, 12 threads): no overflow,
+setup WNS -50.2 ps and hold met on the global-route estimate. Its detailed
+route, about four and a half hours on route-4, is the next run.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -52,7 +56,7 @@ Closed:
 - sign-off groups whose every item passes on the final layout (run `signoff-1`, which failed them only on pending rows written before the layout existed, now removed): placement, macros, grid, routing, antenna, drc (122 of 609 windows), lvs (metal trace, no device deck in the kit), equiv, rtl, structure, crossings, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, goals, design, size, lock
 
 Open (figures from route-4 and signoff-1 unless named):
-- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps). The flow's new tree (trial `cts-18`) reads 385.8 and 101.9 ps on the global-route estimate, which read route-4's tree 32 ps later than extraction, and has 141 tree pins over 60 ps at TT on the placement estimate
+- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps). The flow's new tree (trial `cts-18`), built in run `grt-10` on a fresh placement, meets insertion and skew on the placement estimate (334.8 and 65.3 ps at SS) but reads 403.9 and 119.6 ps on the global-route estimate, which read route-4's tree 32 ps later than extraction, and has 117 tree pins over 60 ps at TT
 - setup: WNS -37.1 ps at SS (22 endpoints, TNS -225.6 ps), on `encoder_ready` into the staging ring's free-space count; the repair stage reached -18.4 ps on its estimates (run `eco-1`)
 - hold: up to -11.9 ps in the functional mode on the chain head fed by `scan_in[0]`, and -486 ps in the shift mode on scan links into the APB registers (83 endpoints at SS), which the tree clocked 480 ps late through the test clock mux in shift; both are repaired in the new flow and by the repair stage on its estimates, not yet on a routed layout
 - removal in the shift mode from `presetn` (-458 ps at SS): the shift constraints now hold the resets at 1, not yet judged by a sign-off run
