@@ -84,6 +84,28 @@ No tree meets the limits on the global-route estimate yet. cts-18 is the
 nearest in insertion and skew and the furthest from the clock-pin slew
 limit.
 
+Trials cts-20 to cts-22 started from cts-18 and split the drivers of the
+clock nets that slew over the limit. Of cts-18's 141 slow pins, the gated
+roots came from the 80 um rule, which leaves small gated trees without
+middle buffers, so 56 gate root buffers drive 16 leaves each; the cloned
+gates' leaf nets were long; and the rest sit at the end of 50 to 100 um
+trunk legs. The figures at the tree (SS insertion, skew and port spread in
+ps)::
+
+    trial   change                                       tree                 global route          TT pins > 60 ps
+    cts-20  drivers split, trunk buffers moved           352.4 / 94.3 / 52.0   not routed                 23
+    cts-21  drivers split, repeaters on trunk legs       344.0 / 81.3 / 39.7   411.0 / 127.6 / 42.8       11
+    cts-22  drivers split in place, both halves beside
+            the old buffer                               319.9 / 59.5 / 32.1   not read                   19
+
+On cts-21 one trunk repeater put 31 ps on the latest path on the
+global-route estimate where the tree's estimate showed 30 ps of room, so
+the tree's estimate cannot tell where a repeater is safe. cts-22 is the
+best tree so far at every corner, but it has not been globally routed, its
+hold repair reported only 49 buffers, which has not been traced, and its
+test clock mux ended 32 ps late against a 20 ps tolerance. It is not yet in
+the flow.
+
 Repair stage eco-1
 ==================
 
@@ -220,9 +242,11 @@ The flow now carries every fix of these runs ahead of the detailed route:
 the scan-out gates and scan-in buffers at stitching, the cts-18 tree with
 the test clock mux balanced, hold repaired with test_mode at 1 at the tree
 and at global route, slew repaired 10% inside the limit, and the new
-global-route reserves. The next run is the whole flow from these files, in
-two parts if the session is short: the stages up to global route (about an
-hour), then the detailed route (4.5 hours on route-4), after which the
-repair stage should find little to do and skip its route. Open after that:
-the clock-pin slew of the cts-18 tree, the tree's insertion and skew on the
-extracted layout, and setup on ``encoder_ready``.
+global-route reserves. Run grt-10 holds the global-route database of these
+files, kept by content hash, so the next run is its detailed route (4.5
+hours on route-4), the repair stage, which should find little to do and
+skip its route, and the whole sign-off. Before it, the split drivers of
+cts-22 are to be globally routed: taken into the flow, they rerun the tree
+and global route (about 45 minutes). Open after that: the tree's insertion
+and skew on the extracted layout, where the SRAMs' lead sets the skew's
+early end, and setup on ``encoder_ready``.

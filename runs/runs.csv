@@ -36,3 +36,6 @@ eco-1,(trial after c6ac765),post-route repair on route-4 (route stopped),-18.4,-
 signoff-2,(after 14f12e3),gatesim power ir on eco-1p,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"repaired database of eco-1, not rerouted: gatesim runs all pass on the final netlist (fails only on its pending row); power and ir stop on the SPEF of the unrouted nets (STA-1670)"
 grt-10,df4a849,set-up to global route (12 threads),-50.2,-213.4,0.0,0,n/a,n/a,n/a,"new tree at the tree stage: 334.8 ps insertion and 65.3 ps skew at SS, 117 tree pins over 60 ps at TT; on the global-route estimate 403.9 and 119.6 ps; 4611 hold buffers at the tree; M2 demand 256,714, no overflow"
 eco-2,(trial after df4a849),held-net route of eco-1 (stopped),n/a,n/a,n/a,n/a,746,n/a,n/a,"changed nets routed with every other net held as special wiring: iteration 0 at 70% after 43 min, single windows running 10 to 20 min"
+cts-20,(trial after df4a849),clock tree trial,18.1,0.0,n/a,n/a,n/a,n/a,n/a,"cts-18 with slow clock drivers split and trunk buffers moved: 352.4 / 94.3 ps at the tree (SS); 23 tree pins over 60 ps at TT; not taken"
+cts-21,(trial after df4a849),clock tree trial,-15.5,-20.6,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split and repeaters on trunk legs: 344.0 / 81.3 ps at the tree, 411.0 / 127.6 on the global-route estimate; 11 tree pins over 60 ps at TT; not taken"
+cts-22,(trial after df4a849),clock tree trial,-21.1,-38.4,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split in place: 319.9 / 59.5 / 32.1 ps at the tree (SS); 19 tree pins over 60 ps at TT; 49 hold buffers (not traced); not yet global-routed"
