@@ -229,11 +229,25 @@ Held-net route trial eco-2
 The route of eco-1's 1,259 changed nets was tried a second way, with every
 other routed net held as special wiring in a scratch database read from
 DEF, so that the router cannot rip it up, and the guides of the changed
-nets only. Pin access took about 4 minutes and the first tenths of
-iteration 0 under a minute each, but single routing windows then ran for
-10 to 20 minutes on one or two threads: iteration 0 had reached 70% with
-746 markers after 43 minutes. It was left running and is not part of the
-flow.
+nets only. Pin access took about 4 minutes. Iteration 0 took 64 minutes,
+nearly all of it in single routing windows that ran 10 to 20 minutes on
+one or two threads, and left 1,425 markers at a peak of 28 GB. The next
+iterations took 3 to 4 minutes each, at about 10 GB::
+
+    iteration   markers
+    0             1,425
+    1               166
+    2               184
+    3                74
+    4                71
+    5                70
+    6                70
+
+The count stalled at 70, which the router cannot clear without moving the
+held wiring, and the run was stopped in iteration 7. It is not part of the
+flow. Against eco-1's sweep, its later iterations used about 10 GB instead
+of 39 GB and were more than ten times shorter, but its first iteration was
+longer.
 
 What comes next
 ===============

@@ -28,14 +28,14 @@ cts-10,(trial after 4040dde),clock tree trial,-19.9,-34.1,n/a,n/a,n/a,n/a,n/a,cl
 grt-9,(trial after 25ad4c8),global route and detailed-route iteration 0 (stopped),n/a,n/a,n/a,0,15007,n/a,n/a,"route-4 global-route database rerouted with reserves of 0.50 on M2, 0.35 on M3 and 0.15 above: no overflow, M2 demand 257,946 against 351,254; 15,007 markers at 60% of iteration 0 against 19,784 in route-4; stopped at 23 min (8 threads) to free memory"
 cts-14,(trial after 25ad4c8),clock tree trial,-23.2,-47.7,n/a,n/a,n/a,n/a,n/a,"cts-10 with far SRAMs fed through repeaters and the test clock mux balanced: 365.0 / 60.4 ps at the tree, 414.3 / 99.5 ps on the global-route estimate (SS); 56 tree pins over 60 ps at TT; 1217 hold buffers"
 cts-15,(trial after 25ad4c8),clock tree trial,-25.6,-59.5,n/a,n/a,n/a,n/a,n/a,"cts-14 with the 28 gates of 200 registers or more cloned: 336.1 / 59.4 ps at the tree, 420.7 / 123.6 on the global-route estimate; 101 tree pins over 60 ps at TT"
-cts-16,(trial after 25ad4c8),clock tree trial,-17.0,-22.7,n/a,n/a,n/a,n/a,n/a,"cts-15 with register clusters within 25 um: 352.3 / 69.7 ps at the tree; 111 tree pins over 60 ps; 1861 hold buffers; not global-routed"
+cts-16,(trial after 25ad4c8),clock tree trial,-17.0,-22.7,n/a,n/a,n/a,n/a,n/a,cts-15 with register clusters within 25 um: 352.3 / 69.7 ps at the tree; 111 tree pins over 60 ps; 1861 hold buffers; not global-routed
 cts-17,(trial after 25ad4c8),clock tree trial,-30.8,-85.3,n/a,n/a,n/a,n/a,n/a,"cts-15 with every SRAM fed through repeaters: 329.2 / 51.8 ps at the tree, 418.0 / 120.5 on the global-route estimate; 100 tree pins over 60 ps"
 cts-18,(trial after 25ad4c8),clock tree trial,-24.2,-73.9,n/a,n/a,n/a,n/a,n/a,"cts-17 with a buffer at least every 80 um: 339.5 / 69.1 ps at the tree, 385.8 / 101.9 on the global-route estimate; 141 tree pins over 60 ps at TT; 1016 hold buffers; taken into the flow"
-cts-19,(trial after 25ad4c8),clock tree trial,-24.0,-73.3,n/a,n/a,n/a,n/a,n/a,"cts-18 with early SRAMs one level lower: 4260 hold buffers; not taken"
+cts-19,(trial after 25ad4c8),clock tree trial,-24.0,-73.3,n/a,n/a,n/a,n/a,n/a,cts-18 with early SRAMs one level lower: 4260 hold buffers; not taken
 eco-1,(trial after c6ac765),post-route repair on route-4 (route stopped),-18.4,-46.7,4.0,n/a,10343,n/a,n/a,"repairs on extracted and estimated parasitics: shift hold +10.7 ps, no slew over the limit; 638 cells added; detailed-route iteration 0 in 39 min (12 threads, 39 GB) with 10,343 markers, stopped in iteration 1"
 signoff-2,(after 14f12e3),gatesim power ir on eco-1p,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"repaired database of eco-1, not rerouted: gatesim runs all pass on the final netlist (fails only on its pending row); power and ir stop on the SPEF of the unrouted nets (STA-1670)"
 grt-10,df4a849,set-up to global route (12 threads),-50.2,-213.4,0.0,0,n/a,n/a,n/a,"new tree at the tree stage: 334.8 ps insertion and 65.3 ps skew at SS, 117 tree pins over 60 ps at TT; on the global-route estimate 403.9 and 119.6 ps; 4611 hold buffers at the tree; M2 demand 256,714, no overflow"
-eco-2,(trial after df4a849),held-net route of eco-1 (stopped),n/a,n/a,n/a,n/a,746,n/a,n/a,"changed nets routed with every other net held as special wiring: iteration 0 at 70% after 43 min, single windows running 10 to 20 min"
-cts-20,(trial after df4a849),clock tree trial,18.1,0.0,n/a,n/a,n/a,n/a,n/a,"cts-18 with slow clock drivers split and trunk buffers moved: 352.4 / 94.3 ps at the tree (SS); 23 tree pins over 60 ps at TT; not taken"
+eco-2,(trial after df4a849),held-net route of eco-1 (stopped),n/a,n/a,n/a,n/a,70,n/a,n/a,"changed nets routed with every other net held as special wiring: iteration 0 in 64 min (1,425 markers, 28 GB), iterations 1 to 6 in 3 to 4 min each, stalled at 70 markers; stopped"
+cts-20,(trial after df4a849),clock tree trial,18.1,0.0,n/a,n/a,n/a,n/a,n/a,cts-18 with slow clock drivers split and trunk buffers moved: 352.4 / 94.3 ps at the tree (SS); 23 tree pins over 60 ps at TT; not taken
 cts-21,(trial after df4a849),clock tree trial,-15.5,-20.6,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split and repeaters on trunk legs: 344.0 / 81.3 ps at the tree, 411.0 / 127.6 on the global-route estimate; 11 tree pins over 60 ps at TT; not taken"
-cts-22,(trial after df4a849),clock tree trial,-21.1,-38.4,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split in place: 319.9 / 59.5 / 32.1 ps at the tree (SS); 19 tree pins over 60 ps at TT; 49 hold buffers (not traced); not yet global-routed"
+cts-22,(trial after df4a849),clock tree trial,-21.1,-38.4,n/a,n/a,n/a,n/a,n/a,cts-18 with drivers split in place: 319.9 / 59.5 / 32.1 ps at the tree (SS); 19 tree pins over 60 ps at TT; 49 hold buffers (not traced); not yet global-routed

@@ -125,7 +125,7 @@ Other targets:
 |---|---|
 | `make` | every result from the committed files, up to the hand-off views in `build/views/` |
 | `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
-| `make final` | clock tree, routing, fill and GDS |
+| `make final` | clock tree, global and detailed routing, the post-route repair stage (`make eco`), fill and GDS |
 | `make signoff` | the own checks and the full `signoff run signoff/ulmac.toml` |
 | `make own-checks` | the own checks alone: reset simulation, cell lists and SLVT share, utilization, clocks at the tree and on the final layout, correlation, scan shift on the final netlist |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner, one session a corner |
