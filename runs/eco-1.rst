@@ -96,15 +96,18 @@ ps)::
     cts-20  drivers split, trunk buffers moved           352.4 / 94.3 / 52.0   not routed                 23
     cts-21  drivers split, repeaters on trunk legs       344.0 / 81.3 / 39.7   411.0 / 127.6 / 42.8       11
     cts-22  drivers split in place, both halves beside
-            the old buffer                               319.9 / 59.5 / 32.1   not read                   19
+            the old buffer                               319.9 / 59.5 / 32.1   388.6 / 107.8 / 33.5       19
 
 On cts-21 one trunk repeater put 31 ps on the latest path on the
 global-route estimate where the tree's estimate showed 30 ps of room, so
 the tree's estimate cannot tell where a repeater is safe. cts-22 is the
-best tree so far at every corner, but it has not been globally routed, its
-hold repair reported only 49 buffers, which has not been traced, and its
-test clock mux ended 32 ps late against a 20 ps tolerance. It is not yet in
-the flow.
+best tree so far at every corner at the tree, but on the global-route
+estimate (routed with the global-route settings of commit df4a849, not
+those of cts-18) it reads 388.6 and 107.8 ps, no better than cts-18, with
+a staging-ring SRAM at the early end and a clock pin slewing 147 ps at SS.
+Its hold repair reported only 49 buffers, which has not been traced, and
+its test clock mux ended 32 ps late against a 20 ps tolerance. It is not
+in the flow.
 
 Repair stage eco-1
 ==================
@@ -259,8 +262,8 @@ and at global route, slew repaired 10% inside the limit, and the new
 global-route reserves. Run grt-10 holds the global-route database of these
 files, kept by content hash, so the next run is its detailed route (4.5
 hours on route-4), the repair stage, which should find little to do and
-skip its route, and the whole sign-off. Before it, the split drivers of
-cts-22 are to be globally routed: taken into the flow, they rerun the tree
-and global route (about 45 minutes). Open after that: the tree's insertion
+skip its route, and the whole sign-off. The split drivers of cts-22 cut
+the clock-pin slew at the tree but not on the global-route estimate, so
+they stay out of the flow until that is understood. Open after that: the tree's insertion
 and skew on the extracted layout, where the SRAMs' lead sets the skew's
 early end, and setup on ``encoder_ready``.

@@ -38,4 +38,4 @@ grt-10,df4a849,set-up to global route (12 threads),-50.2,-213.4,0.0,0,n/a,n/a,n/
 eco-2,(trial after df4a849),held-net route of eco-1 (stopped),n/a,n/a,n/a,n/a,70,n/a,n/a,"changed nets routed with every other net held as special wiring: iteration 0 in 64 min (1,425 markers, 28 GB), iterations 1 to 6 in 3 to 4 min each, stalled at 70 markers; stopped"
 cts-20,(trial after df4a849),clock tree trial,18.1,0.0,n/a,n/a,n/a,n/a,n/a,cts-18 with slow clock drivers split and trunk buffers moved: 352.4 / 94.3 ps at the tree (SS); 23 tree pins over 60 ps at TT; not taken
 cts-21,(trial after df4a849),clock tree trial,-15.5,-20.6,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split and repeaters on trunk legs: 344.0 / 81.3 ps at the tree, 411.0 / 127.6 on the global-route estimate; 11 tree pins over 60 ps at TT; not taken"
-cts-22,(trial after df4a849),clock tree trial,-21.1,-38.4,n/a,n/a,n/a,n/a,n/a,cts-18 with drivers split in place: 319.9 / 59.5 / 32.1 ps at the tree (SS); 19 tree pins over 60 ps at TT; 49 hold buffers (not traced); not yet global-routed
+cts-22,(trial after df4a849),clock tree trial,-21.1,-38.4,n/a,n/a,n/a,n/a,n/a,"cts-18 with drivers split in place: 319.9 / 59.5 / 32.1 ps at the tree (SS), 388.6 / 107.8 ps on the global-route estimate; 19 tree pins over 60 ps at TT at the tree; 49 hold buffers (not traced); not taken"
