@@ -145,10 +145,14 @@ route: grt
 FLOW_ECO_DIR     = $(FLOW_BUILD)/eco
 FLOW_ECO_BALANCE = $(FLOW_SCRIPTS)/test_clock_balance.tcl
 FLOW_ECO_CORES  ?= $(NUM_CORES)
+# FLOW_ECO = off takes the routed layout as it is, with no repair (run
+# route-5 and its sign-off, signoff-3)
+FLOW_ECO        ?= on
+FLOW_ECO_STAMP   = $(FLOW_TOOLS) $(FLOW_DONT_USE) $(FLOW_ECO_CORES)$(if $(filter off,$(FLOW_ECO)), eco=off)
 
 .PHONY: eco flow-run-eco
 eco: route
-	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/eco.sha256 $(FLOW_RESULTS)/6_1_fill.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE) $(FLOW_ECO_CORES)" \
+	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/eco.sha256 $(FLOW_RESULTS)/6_1_fill.odb "$(FLOW_ECO_STAMP)" \
 	    $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROUTE_INPUTS) \
 	    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan/gate_outputs.tcl $(FLOW_ECO_BALANCE) $(FLOW_SCRIPTS)/clock_trim.tcl -- \
 	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-eco
@@ -157,6 +161,12 @@ eco: route
 # needs about the memory and time of a full route's first iterations: 39 GB
 # and 39 minutes for iteration 0 with 12 threads (run eco-1), and the same
 # memory at the same point with 4 or 8 threads.
+ifeq ($(FLOW_ECO),off)
+flow-run-eco:
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	@echo "eco: off (FLOW_ECO = off), the routed layout is taken as it is"
+else
 flow-run-eco:
 	mkdir -p $(FLOW_ECO_DIR) $(FLOW_LOGS)
 	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/5_route.sdc \
@@ -173,6 +183,7 @@ flow-run-eco:
 	    openroad -no_init -no_splash -exit -threads $(FLOW_ECO_CORES) $(FLOW_SCRIPTS)/eco.tcl \
 	    > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
 	@grep -E "^ *(eco|test_clock_balance|gate_outputs): " $(FLOW_LOGS)/5_4_eco.log
+endif
 
 # The final database, netlist and parasitics, and the GDS, from the ECO's
 # database

@@ -10,7 +10,7 @@ and back, and packs it with MAC subheaders, a short BSR and padding into a
 32 KB staging ring that the encoder drains. It is a hard macro on ASAP7 at
 1.1 GHz, built flat with OpenROAD-flow-scripts, with 13 SRAM macros.
 
-![Routed layout, run route-4](doc/images/ulmac_final.png)
+![Routed layout, run route-5](doc/images/ulmac_final.png)
 
 The specification, interface and review table are in `doc/`
 (`specification.rst`, `interface.rst`, `design_review.rst`,
@@ -19,30 +19,24 @@ The specification, interface and review table are in `doc/`
 ## Status
 
 The RTL is frozen (specification, section RTL freeze) with its outline and
-die-area goal. The block has been taken through the whole flow to GDS once
-(run `route-4` of `runs/route-3.rst`, flow at commit 2b92628, 12 threads):
-the detailed route ended with no violation after 17 iterations in 4 h 28
-min, with no antenna violation, and the finishing stage wrote the GDS, the
-extracted SPEF and the hand-off views. The whole `signoff run` has run on
-that layout in both modes and all three corners (run `signoff-1`). The block
-is **not signed off**: every miss stands in `signoff/pending` with its
-figure and cause, and the list below names the open ones.
+die-area goal. The flow at commit 5119cdb has taken the block through
+detailed routing (run `route-5` of `runs/route-5.rst`, 12 threads): the
+router ended clean after 7 iterations in 2 h 51 min, with no antenna
+violation, and ORFS's finishing steps wrote the extracted SPEF and the GDS
+from the routed database as it is (`make final FLOW_ECO=off`). The whole
+`signoff run` has run on that layout in both modes and all three corners
+(run `signoff-3`): 22 groups pass, gate-level simulation passes on the
+final netlist and power is measured (102.71 mW). The block is **not signed
+off**: slack, electrical, clocks and IR drop miss, each in
+`signoff/pending` with its figure and cause, and the list below names
+them.
 
-Since route-4 the flow has gained the fixes that its sign-off called for,
-each tried on route-4's databases (`runs/eco-1.rst`) but not yet carried
-through a whole run: each `scan_out` is gated with `test_mode`, so the
-final netlist keeps the RTL's 0 in functional operation (gate-level
-simulation then passes on every run, run `signoff-2`); every scan input is
-buffered at stitching; the shift constraints hold both resets inactive; the
-tree is that of trial `cts-18`, with the test clock mux input balanced
-against the core tree; hold is repaired a second time with `test_mode` at 1
-at the tree and at global route; slew is repaired 10% inside its limit; the
-global route keeps half of M2 and a third of M3 for pin access; and a
-post-route repair stage (`eco`) mends what is left on the routed layout.
-The flow has run on these files from the set-up to global route (run
-`grt-10` of `runs/eco-1.rst`, commit df4a849, 12 threads): no overflow,
-setup WNS -50.2 ps and hold met on the global-route estimate. Its detailed
-route, about four and a half hours on route-4, is the next run.
+The flow's post-route repair stage (`make eco`, run `eco-3`) takes that
+layout's setup from -50.4 ps to -9.6 ps and hold in both modes to +10 ps
+on its estimates, adding 660 cells, but its incremental route of the
+1,328 changed nets has not finished, so no routed layout carries the
+repairs yet. The hand-off views in `build/views/` were last built on
+route-4's layout.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -50,50 +44,52 @@ Closed:
 - bench (12 runs, BENCH PASS), coverage in CI (lines and branches above 90%), mutants and the throughput goal
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
 - floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps, 40 um apart along each strap on the strap nearest each 40 um column (`signoff/ulmac.power.toml`, 70 points)
-- 16 scan chains stitched by placement and regrouped by clock leaf after the tree; the shift simulation passes through all 16 chains of the final netlist
-- global and detailed routing on M2 to M7 with no violation and no antenna violation, fill cells, GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner (run `route-4`)
-- correlation: global-route wire capacitance within 0.3% of extraction, post-tree setup slack within 7.3 ps of the extracted slack (own check on run `route-4`)
-- sign-off groups whose every item passes on the final layout (run `signoff-1`, which failed them only on pending rows written before the layout existed, now removed): placement, macros, grid, routing, antenna, drc (122 of 609 windows), lvs (metal trace, no device deck in the kit), equiv, rtl, structure, crossings, parasitics, corners, sdc, constrained, exceptions, bench, coverage, mutants, goals, design, size, lock
+- 16 scan chains stitched by placement, gated out of functional operation and regrouped by clock leaf after the tree; the shift simulation passes through all 16 chains of the final netlist (run `route-5`)
+- global and detailed routing on M2 to M7 with no violation and no antenna violation, fill cells, GDS (run `route-5`); LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner (built on run `route-4`)
+- gate-level simulation of all 12 bench runs on the final netlist, and power, 102.71 mW (run `signoff-3`)
+- clock insertion within 350 ps at every corner on the extracted layout (344.1 ps at SS), and the port registers within 45 ps of the mean (own clock check on run `route-5`)
+- correlation: global-route wire capacitance within 1.7% of extraction, post-tree setup slack within 22.7 ps of the extracted slack (own check on run `route-5`)
+- sign-off groups whose every item passes on the final layout (run `signoff-3`): lock, size, placement, structure, design, grid, crossings, equiv, bench, coverage, lvs (metal trace, no device deck in the kit), parasitics, corners, macros, drc (122 of 609 windows), exceptions, constrained, sdc, routing, rtl, mutants, goals, gatesim and power (these two failed only on their pending rows, now removed); antenna is not applicable (the kit has no antenna rules)
 
-Open (figures from route-4 and signoff-1 unless named):
-- clock tree: on the extracted layout the own check reads 430.8 ps of insertion and 119.8 ps of skew at SS (limits 350 and 80 ps), skew 114.8 and 115.7 ps at FF and TT, and 117 clock pins over 60 ps of slew at TT (worst 143.9 ps). The flow's new tree (trial `cts-18`), built in run `grt-10` on a fresh placement, meets insertion and skew on the placement estimate (334.8 and 65.3 ps at SS) but reads 403.9 and 119.6 ps on the global-route estimate, which read route-4's tree 32 ps later than extraction, and has 117 tree pins over 60 ps at TT
-- setup: WNS -37.1 ps at SS (22 endpoints, TNS -225.6 ps), on `encoder_ready` into the staging ring's free-space count; the repair stage reached -18.4 ps on its estimates (run `eco-1`)
-- hold: up to -11.9 ps in the functional mode on the chain head fed by `scan_in[0]`, and -486 ps in the shift mode on scan links into the APB registers (83 endpoints at SS), which the tree clocked 480 ps late through the test clock mux in shift; both are repaired in the new flow and by the repair stage on its estimates, not yet on a routed layout
-- removal in the shift mode from `presetn` (-458 ps at SS): the shift constraints now hold the resets at 1, not yet judged by a sign-off run
-- slew: 108 pins over the 320 ps limit at SS (worst 407.9 ps), 24 at TT, 32 at FF; five `scan_in` ports without a buffer
-- gate-level simulation on a routed layout, and with it power and static IR drop: on route-4 the bench fails at cycle 0 (`scan_out` not held at 0); on the repaired database of eco-1, not rerouted, every run passes but power and IR cannot read the extraction of its unrouted nets (run `signoff-2`)
-- the repair stage's detailed route sweeps the whole die (39 min and 39 GB for its first iteration with 12 threads), so it is no quick patch on this block; it did not finish on route-4
+Open (figures from route-5 and signoff-3 unless named):
+- setup: WNS -50.4 ps at SS (31 endpoints, TNS -641.5 ps), from the command queue's read pointer through a 55-sink net to the MAC packer's current word; the repair stage reaches -9.6 ps on its estimates (run `eco-3`)
+- hold: -5.9 ps at FF in the functional mode (16 endpoints) and -27.3 ps at FF in the shift mode (19 endpoints), on scan links; the repair stage mends both on its estimates, not yet on a routed layout
+- slew: 55 pins over the 320 ps limit at SS (worst 382.9 ps), 23 at TT, 25 at FF
+- clock tree: skew 91.3 ps at SS and 80.7 ps at FF against 80 ps (78.0 ps at TT passes); 206 clock-tree pins over 60 ps of slew at TT (60 register clock pins in sign-off's count, worst 117.9 ps)
+- static IR drop: 4.35% on VDD and 4.66% on VSS against 2%, confined to the top-left corner around the token store's SRAM, which the feed rows, starting from the bottom edge at a 40 um pitch, leave 39 um short of
+- the repair stage's detailed route sweeps the whole die (39 min and 39 GB for its first iteration on route-4, run `eco-1`), so it is no quick patch on this block
 
 ## Targets and results
 
-Figures come from run `route-4` (flow at commit 2b92628, 12 threads; its
-tree and global route are runs `cts-8` and `grt-8` of `runs/route-2.rst`,
-kept by content hash), the whole `signoff run` on its layout (run
-`signoff-1`, `runs/route-3.rst`) and the own checks on the same layout, as
-each row says. SRAM timing rests on typical-only views, so macro-path
-figures are estimates.
+Figures come from run `route-5` (flow at commit 5119cdb, 12 threads; its
+tree and global route are run `grt-10` of `runs/eco-1.rst`, kept by
+content hash; finished without the repair stage), the whole `signoff run`
+on its layout (run `signoff-3`, `runs/route-5.rst`) and the own checks on
+the same layout, as each row says. SRAM timing rests on typical-only
+views, so macro-path figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 909 ps | WNS -37.1 ps, TNS -225.6 ps, 22 endpoints (missed) | run `signoff-1` |
-| Hold | 0 ps | functional mode -0.5 / -7.9 / -11.9 ps at SS / TT / FF (missed); shift mode -486 ps at SS (missed) | run `signoff-1` |
-| Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; the sdc check passes | run `signoff-1` |
-| Insertion delay / skew | 350 / 80 ps | 430.8 / 119.8 ps at SS, 332.2 / 114.8 at FF, 364.1 / 115.7 at TT on the extracted layout (missed) | own clock check on run `route-4` |
-| Clock-pin slew | 60 ps at TT | 143.9 ps worst, 15 register clock pins over (117 tree pins in all) | run `signoff-1` clocks; own clock check |
-| Port registers about the mean | 45 ps | 36.7 ps at SS, 39.3 at FF, 38.0 at TT | own clock check on run `route-4` |
-| Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; the sdc check passes | run `signoff-1` |
-| SLVT share | at most 35% | 6.27% of 98,834 logic cells | own cell-list check on run `route-4` |
-| Instances | at most 100,000 (sign-off size) | 98,834 logic cells (plus 155,430 taps and fillers), 1,166 below the ceiling; the size check passes | own cell-list check; run `signoff-1` |
+| Core clock at SS | 909 ps | WNS -50.4 ps, TNS -641.5 ps, 31 endpoints (missed) | run `signoff-3` |
+| Hold | 0 ps | functional mode -5.9 ps at FF, 16 endpoints (missed); shift mode -6.5 ps at TT and -27.3 ps at FF (missed) | run `signoff-3` |
+| Setup / hold uncertainty | 27 / 8 ps | in both modes' constraints; the sdc check passes | run `signoff-3` |
+| Insertion delay / skew | 350 / 80 ps | 344.1 / 91.3 ps at SS, 262.2 / 80.7 at FF, 285.8 / 78.0 at TT on the extracted layout (skew missed at SS and FF) | own clock check on run `route-5` |
+| Clock-pin slew | 60 ps at TT | 117.9 ps worst, 60 register clock pins over (206 tree pins in all, worst 137.4 ps) (missed) | run `signoff-3` clocks; own clock check |
+| Port registers about the mean | 45 ps | 28.4 ps at SS, 25.5 at FF, 26.1 at TT | own clock check on run `route-5` |
+| Port budgets | AXI 450, cipher 320, encoder 365, grant and descriptor 500, APB 4,000 ps | in the constraints; the sdc check passes | run `signoff-3` |
+| SLVT share | at most 35% | 6.24% of 98,892 logic cells | own cell-list check on run `route-5` |
+| Instances | at most 100,000 (sign-off size) | 98,892 logic cells (plus 154,839 taps, fillers and decaps), 1,108 below the ceiling; the size check passes | own cell-list check; run `signoff-3` |
 | Outline | 1.4:1, 52% starting utilization | core 278.208 x 198.720 um (1.4000), 52.41%; die 282.528 x 203.040 um, 57,364 um2 | own utilization check |
-| Signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, 786,398 um, 1,097,476 vias, no router violation; the routing check passes | run `route-4`, run `signoff-1` |
-| Static IR drop | at most 2% per rail | not measured: the power and IR checks need the workload run on the final netlist, which fails (see gate-level simulation below) | run `signoff-1` |
-| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 on the final netlist | own scan check on run `route-4` |
-| Wire capacitance, GR against extraction | within 10% | median ratio 0.997 over 7,292 nets over 20 um | own correlation check on run `route-4` |
-| Post-CTS WNS against routed WNS | within 25 ps | -33.6 ps after the tree, -40.8 ps extracted, 7.3 ps apart | own correlation check on run `route-4` |
-| Cell lists | no instance outside | 0 outside at floorplan, placement, tree, global route and the final layout | own cell-list check |
+| Signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, 796,952 um, 1,070,531 vias, no router violation; the routing check passes | run `route-5`, run `signoff-3` |
+| Power | none set (reported) | 102.71 mW on the bench workload, SRAMs at their locked powers | run `signoff-3` |
+| Static IR drop | at most 2% per rail | 4.35% on VDD, 4.66% on VSS, in the top-left corner only (missed) | run `signoff-3` |
+| Scan | 16 balanced chains | 16 chains of 1,097 or 1,098 flops; shift simulation passes through all 16 on the final netlist | own scan check on run `route-5` |
+| Wire capacitance, GR against extraction | within 10% | median ratio 1.017 over 7,493 nets over 20 um | own correlation check on run `route-5` |
+| Post-CTS WNS against routed WNS | within 25 ps | -27.7 ps after the tree, -50.4 ps extracted, 22.7 ps apart | own correlation check on run `route-5` |
+| Cell lists | no instance outside | 0 outside on the routed and final layout of route-5 (and at floorplan, placement, tree and global route on earlier runs) | own cell-list check |
 | Payload rate | 12 x 24 / 32 = 9.0 bytes per cycle | 9.85, 24 reads outstanding | bench run `workload` |
-| Coverage | 90% lines and branches | 99.7% lines (1,669 of 1,674), 98.8% branches (632 of 640) | run `signoff-1` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 96.7% of all (29 of 30), 85% in control logic (17 of 20) | run `signoff-1` |
+| Coverage | 90% lines and branches | 99.7% lines (1,669 of 1,674), 98.8% branches (632 of 640) | run `signoff-3` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 96.7% of all (29 of 30), 85% in control logic (17 of 20) | run `signoff-3` |
 
 ## Tools
 
@@ -125,7 +121,7 @@ Other targets:
 |---|---|
 | `make` | every result from the committed files, up to the hand-off views in `build/views/` |
 | `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
-| `make final` | clock tree, global and detailed routing, the post-route repair stage (`make eco`), fill and GDS |
+| `make final` | clock tree, global and detailed routing, the post-route repair stage (`make eco`), fill and GDS; `FLOW_ECO=off` takes the routed layout without the repair stage |
 | `make signoff` | the own checks and the full `signoff run signoff/ulmac.toml` |
 | `make own-checks` | the own checks alone: reset simulation, cell lists and SLVT share, utilization, clocks at the tree and on the final layout, correlation, scan shift on the final netlist |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner, one session a corner |
@@ -156,25 +152,21 @@ measure; the whole run judges that goal.
   specification records the corrected size.
 - SRAM timing rests on typical-only Liberty views with a 10% derate; every
   macro-path figure is an estimate.
-- The clock tree is built and repaired on a placement estimate that reads
-  it early: 384.7 ps of insertion and 66.1 ps of skew at SS at the tree
-  stage (run `cts-8`) against 430.8 and 119.8 ps on the extracted layout
-  (run `route-4`). Signal wires correlate within 0.3% at global route, so
-  the clock estimate (the mean RC of M5 and M6, Steiner lengths) is what
-  misleads the tree builder.
+- The clock tree is built and repaired on a placement estimate, which read
+  route-5's tree at 334.8 ps of insertion and 65.3 ps of skew at SS (run
+  `grt-10`), against 344.1 and 91.3 ps on the extracted layout; the
+  global-route estimate read it at 403.9 and 119.6 ps. Neither estimate
+  foresees the skew or the TT clock-pin slew of the extracted layout.
 - The own clock check reads insertion as the late (derated) arrival, 7%
   above the nominal one; the limit is held to that stricter figure.
 - Global routing keeps half of M2 and a third of M3 for pin access and 15%
-  of M4 to M7 (trial `grt-9`: no overflow, 24% fewer markers part-way
-  through the first router iteration); whether this shortens the later
-  router iterations is not known until the next full route. The stage
-  also lets a route with overflow pass to the detailed router
-  (`-allow_congestion`), which run `grt-4` did not need.
-- Detailed routing stops at iteration 30 to bound the run time. Run
-  `route-4` needed 17 iterations (4 h 28 min); its last 465 markers took
-  2 h 13 min in two spots, the densest pin area of the scheduler's channel
-  search and a cluster of the command queue's clock gates and delay
-  buffers.
+  of M4 to M7. With these reserves the detailed route of route-5 ended
+  clean in 7 iterations and 2 h 51 min, where route-4, with the older
+  ones, took 17 iterations and 4 h 28 min. The stage also lets a route
+  with overflow pass to the detailed router (`-allow_congestion`), which
+  neither run needed.
+- Detailed routing stops at iteration 30 to bound the run time; route-5
+  needed 7.
 - Before detailed routing, hold is repaired under the functional
   constraints and once more with `test_mode` at 1, which clocks the APB
   registers from `clk` as in the shift mode; the shift constraints
@@ -183,15 +175,27 @@ measure; the whole run judges that goal.
 - The repair stage after routing (`eco`) reroutes only the nets it
   changes, but OpenROAD's detailed router still sweeps the whole die in its
   first iterations: on route-4 (run `eco-1`) iteration 0 took 39 min and
-  39 GB with 12 threads and left 10,343 markers, and the run was stopped in
-  iteration 1. The stage skips the route when nothing needs repair, so the
-  flow aims to leave it nothing. Its repairs run on extracted parasitics
-  for unchanged nets and on placement estimates for changed ones.
+  39 GB with 12 threads and left 10,343 markers. On route-5 (run `eco-3`)
+  its repairs changed 1,328 nets, 515 of its 660 new cells being hold
+  buffers for 640 endpoints under the flow's 10 ps hold margin, of which
+  16 miss at sign-off;
+  its route is recorded in `runs/route-5.rst` as far as it ran. The stage
+  skips the route when nothing needs repair. Its repairs run on extracted
+  parasitics for unchanged nets and on placement estimates for changed
+  ones.
 - The tree trials judge trees on the global-route estimate, which read
-  route-4's tree 32 ps later than extraction; no trial tree has been
-  extracted.
+  route-5's tree 60 ps later than extraction in insertion (route-4's 32
+  ps); only the flow's own tree has been extracted.
 - The `encoder_ready` input reaches the staging ring's free-space count
-  through 13 levels of logic within its 365 ps budget; it is the worst
-  setup path on the extracted layout (-37.1 ps, run `signoff-1`), where
-  the capturing register is clocked early against the mean arrival that
-  the budget counts from.
+  through 13 levels of logic within its 365 ps budget. It was the worst
+  setup path on route-4 (-37.1 ps, run `signoff-1`); on route-5 the five
+  violated paths that sign-off lists all start at the command queue's
+  read pointer, whose 55-sink buffered net reaches one OR3 gate over a
+  long wire (220 ps for that stage).
+- The IR feed points start 4.2 um above the bottom edge at a 40 um pitch,
+  so the top 39 um of the die is fed from below only, and the drop misses
+  there (run `signoff-3`). The feed rows are not centred on the die.
+- The final layout of route-5 was finished without the repair stage
+  (`make final FLOW_ECO=off`), and the hand-off views in `build/views/`
+  were last written from route-4's layout; neither is the flow's default
+  path through `make`.
