@@ -170,7 +170,7 @@ else
 flow-run-eco:
 	mkdir -p $(FLOW_ECO_DIR) $(FLOW_LOGS)
 	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/5_route.sdc \
-	ECO_OUTPUT=$(FLOW_RESULTS)/6_1_fill.odb ECO_DIR=$(FLOW_ECO_DIR) \
+	ECO_OUTPUT=$(FLOW_RESULTS)/6_1_fill.odb ECO_DIR=$(FLOW_ECO_DIR) ECO_LOG=$(FLOW_LOGS)/5_4_eco.log \
 	ECO_FUNC_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_func.sdc ECO_SHIFT_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_shift.sdc \
 	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
 	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \

@@ -148,7 +148,21 @@ buffers for 16 endpoints under 0 ps at sign-off; the repair of setup stops
 at -9.6 ps (RSZ-0062). Its incremental detailed route of the 1,328 changed
 nets is recorded below as far as it ran.
 
-ECO_ROUTE_STATUS
+The first attempt stopped in the router's iteration 0, 20 minutes in, at
+38 GB::
+
+    Completing 30% with 2040 violations.
+    [ERROR DRT-1231] Pin u_lcp_scheduler.bsr_one_hot_q\[23\]$_SDFF_PN0_/SE does not have access point
+    Error: eco.tcl, 598 DRT-1231
+
+The pin is a scan-enable input on net ``net24654`` (27 sinks), which the
+repairs did not touch; the router found no access point on it beside the
+new cells. The stage now catches DRT-1231, reads the pins it names from
+its own log, destroys the wires of their nets, gives them guides like the
+changed nets and routes again, up to three times.
+
+The stage was started again on the same repairs with this change; its
+route had not ended when this record was written.
 
 What comes next
 ===============

@@ -140,6 +140,24 @@ proc eco_read_list {file} {
     return $names
 }
 
+# Pins that the detailed router reported without an access point
+# (DRT-1231) in a log, from byte offset start on
+proc eco_access_failures {log start} {
+    if {$log eq "" || ![file exists $log]} {
+        return {}
+    }
+    set channel [open $log]
+    seek $channel $start
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+
 proc eco_append_list {file names} {
     set channel [open $file a]
     foreach name $names {
@@ -537,11 +555,10 @@ proc eco_guide_box {die box margin} {
         [expr {min([$die xMax], [lindex $box 2] + $margin)}] \
         [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
 }
-set guided 0
-foreach net [dict values $touched] {
+proc eco_guide_net {net die margin pin_layers guide_layers} {
     $net clearGuides
     if {[$net getITermCount] + [$net getBTermCount] < 2} {
-        continue
+        return 0
     }
     set xs {}
     set ys {}
@@ -559,7 +576,11 @@ foreach net [dict values $touched] {
     foreach layer $guide_layers {
         odb::dbGuide_create $net $layer $layer $area 0
     }
-    incr guided
+    return 1
+}
+set guided 0
+foreach net [dict values $touched] {
+    incr guided [eco_guide_net $net $die $margin $pin_layers $guide_layers]
 }
 puts "eco: $guided nets given guides over their pins"
 
@@ -583,7 +604,44 @@ set drc_report $::eco_dir/eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1 {*}[eco_setting ECO_ROUTE_ARGS ""]]
 if {$unrouted > 0} {
     set start [clock seconds]
-    detailed_route {*}$route_args
+    # The router can stop with DRT-1231 (a pin without an access point) on
+    # a net that the repairs did not touch, beside a new cell (run eco-3).
+    # Such a net loses its wires and gets guides like a changed one, and
+    # the route starts again, up to ECO_ACCESS_RETRIES times. The pins are
+    # read from this session's log (ECO_LOG), after the point where the
+    # failed attempt began.
+    set log [eco_setting ECO_LOG ""]
+    set attempt 0
+    while {1} {
+        set offset [expr {$log ne "" && [file exists $log] ? [file size $log] : 0}]
+        if {![catch {detailed_route {*}$route_args} message]} {
+            break
+        }
+        incr attempt
+        set pins [eco_access_failures $log $offset]
+        if {$attempt > [eco_setting ECO_ACCESS_RETRIES 3] || [llength $pins] == 0} {
+            utl::error FLW 964 "eco: detailed route failed ($message), attempt $attempt,\
+                [llength $pins] pins without an access point found in '$log'"
+        }
+        set nets 0
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                utl::error FLW 965 "eco: pin $pin of DRT-1231 not found in the database"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr nets [eco_guide_net $net $die $margin $pin_layers $guide_layers]
+        }
+        puts "eco: detailed route attempt $attempt stopped on [llength $pins] pins without an access point;\
+            $nets nets unrouted and given guides, routing again"
+    }
     puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
     set antenna_rounds 0
