@@ -156,8 +156,9 @@ The first attempt stopped in the router's iteration 0, 20 minutes in, at
     Error: eco.tcl, 598 DRT-1231
 
 The pin is a scan-enable input on net ``net24654`` (27 sinks), which the
-repairs did not touch; the router found no access point on it beside the
-new cells. The stage now catches DRT-1231, reads the pins it names from
+repairs did not touch. No new or resized cell lies within 3 um of its
+flop in the repaired database before legalization, so the cause is not
+known. The stage now catches DRT-1231, reads the pins it names from
 its own log, destroys the wires of their nets, gives them guides like the
 changed nets and routes again, up to three times.
 

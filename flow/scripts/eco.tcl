@@ -605,7 +605,7 @@ set route_args [list -output_drc $drc_report -verbose 1 {*}[eco_setting ECO_ROUT
 if {$unrouted > 0} {
     set start [clock seconds]
     # The router can stop with DRT-1231 (a pin without an access point) on
-    # a net that the repairs did not touch, beside a new cell (run eco-3).
+    # a net that the repairs did not touch (run eco-3).
     # Such a net loses its wires and gets guides like a changed one, and
     # the route starts again, up to ECO_ACCESS_RETRIES times. The pins are
     # read from this session's log (ECO_LOG), after the point where the
