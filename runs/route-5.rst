@@ -47,6 +47,15 @@ extraction and report, GDS merge) as it is, without the post-route repair
 stage, in 6 min 23 s. ``make final FLOW_ECO=off`` gives the same steps in
 the flow; the flow's default runs the repair stage first (eco-3 below).
 
+The flow's views recipe then wrote the hand-off views from this layout:
+GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each
+corner, one OpenROAD session a corner, from the functional SDC without
+``set_driving_cell``. The models carry their own corner's delays: the
+rise delay from ``clk`` to ``axi_arvalid`` at the smallest clock slew and
+load is 526.2
+ps in the slow model, 346.5 ps in the fast one and 409.8 ps in the
+typical one.
+
 Sign-off: run signoff-3
 =======================
 

@@ -35,8 +35,9 @@ The flow's post-route repair stage (`make eco`, run `eco-3`) takes that
 layout's setup from -50.4 ps to -9.6 ps and hold in both modes to +10 ps
 on its estimates, adding 660 cells, but its incremental route of the
 1,328 changed nets has not finished, so no routed layout carries the
-repairs yet. The hand-off views in `build/views/` were last built on
-route-4's layout.
+repairs yet. The hand-off views (GDS, LEF abstract, netlist, SDC, and a
+Liberty model and SPEF for each corner, one session a corner) were written
+from route-5's final layout by the flow's views recipe.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
@@ -45,7 +46,7 @@ Closed:
 - constraints by mode, technology set-up, synthesis with clock gates and scan flops
 - floorplan, macro, pin, tap and grid hooks; IR feed points on the M9 straps, 40 um apart along each strap on the strap nearest each 40 um column (`signoff/ulmac.power.toml`, 70 points)
 - 16 scan chains stitched by placement, gated out of functional operation and regrouped by clock leaf after the tree; the shift simulation passes through all 16 chains of the final netlist (run `route-5`)
-- global and detailed routing on M2 to M7 with no violation and no antenna violation, fill cells, GDS (run `route-5`); LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner (built on run `route-4`)
+- global and detailed routing on M2 to M7 with no violation and no antenna violation, fill cells, GDS, LEF abstract, netlist, SDC, and a Liberty model and SPEF for each corner (run `route-5`)
 - gate-level simulation of all 12 bench runs on the final netlist, and power, 102.71 mW (run `signoff-3`)
 - clock insertion within 350 ps at every corner on the extracted layout (344.1 ps at SS), and the port registers within 45 ps of the mean (own clock check on run `route-5`)
 - correlation: global-route wire capacitance within 1.7% of extraction, post-tree setup slack within 22.7 ps of the extracted slack (own check on run `route-5`)
@@ -195,7 +196,6 @@ measure; the whole run judges that goal.
 - The IR feed points start 4.2 um above the bottom edge at a 40 um pitch,
   so the top 39 um of the die is fed from below only, and the drop misses
   there (run `signoff-3`). The feed rows are not centred on the die.
-- The final layout of route-5 was finished without the repair stage
-  (`make final FLOW_ECO=off`), and the hand-off views in `build/views/`
-  were last written from route-4's layout; neither is the flow's default
-  path through `make`.
+- The final layout of route-5 and its hand-off views were made without
+  the repair stage (`make final FLOW_ECO=off`, then the views recipe),
+  which is not the flow's default path through `make`.
