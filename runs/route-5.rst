@@ -171,8 +171,23 @@ known. The stage now catches DRT-1231, reads the pins it names from
 its own log, destroys the wires of their nets, gives them guides like the
 changed nets and routes again, up to three times.
 
-The stage was started again on the same repairs with this change; its
-route had not ended when this record was written.
+The stage was started again on the same repairs with this change. The
+first attempt stopped on the same pin at the same point (DRT-1231, 30% of
+iteration 0); the stage then unrouted ``net24654``, gave it guides and
+routed again in the same session. The second attempt passed that point
+without an error and ended iteration 0 after 37.6 minutes at a peak of
+39.6 GB::
+
+    eco: detailed route attempt 1 stopped on 1 pins without an access point; 1 nets unrouted and given guides, routing again
+    [INFO DRT-0199]   Number of violations = 9115.
+    [INFO DRT-0267] cpu time = 07:05:47, elapsed time = 00:37:36, memory = 36557.66 (MB), peak = 39628.36 (MB)
+
+Its progress lines started from the failed attempt's 2,040 markers, so
+the count may include markers that the router kept from that attempt; a
+retry in a fresh session would settle that. The route was stopped in
+iteration 1 with the session, as eco-1's was: at about 40 minutes an
+iteration and 9,115 markers after the first, the stage's route does not
+fit beside a full sign-off in one working day on this machine.
 
 What comes next
 ===============

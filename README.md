@@ -58,7 +58,7 @@ Open (figures from route-5 and signoff-3 unless named):
 - slew: 55 pins over the 320 ps limit at SS (worst 382.9 ps), 23 at TT, 25 at FF
 - clock tree: skew 91.3 ps at SS and 80.7 ps at FF against 80 ps (78.0 ps at TT passes); 206 clock-tree pins over 60 ps of slew at TT (60 register clock pins in sign-off's count, worst 117.9 ps)
 - static IR drop: 4.35% on VDD and 4.66% on VSS against 2%, confined to the top-left corner around the token store's SRAM, which the feed rows, starting from the bottom edge at a 40 um pitch, leave 39 um short of
-- the repair stage's detailed route sweeps the whole die (39 min and 39 GB for its first iteration on route-4, run `eco-1`), so it is no quick patch on this block
+- the repair stage's detailed route sweeps the whole die (39 min and 39 GB for its first iteration on route-4, run `eco-1`), so it is no quick patch on this block; on route-5 (run `eco-3`) it stopped twice on DRT-1231 at a scan-enable pin of an untouched net, and the stage now unroutes such nets and routes again; the second attempt passed that point and left 9,115 markers after iteration 0 (37.6 min), and was stopped in iteration 1
 
 ## Targets and results
 
