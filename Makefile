@@ -80,10 +80,15 @@ own-checks: final
 
 # The clock check at the tree (placement parasitics) and on the final
 # layout (extracted parasitics), each into its own folder
-.PHONY: check-clocks-cts check-clocks-final scan-check-final
+.PHONY: check-clocks-cts check-clocks-grt check-clocks-final scan-check-final
 check-clocks-cts:
 	$(MAKE) --no-print-directory check-clocks CHECKS_BUILD=$(CURDIR)/build/checks/cts \
 	    CHECKS_CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb CHECKS_CLOCK_SPEF=
+
+# Trials judged at global route, on the stored route's estimate; not an own check
+check-clocks-grt:
+	$(MAKE) --no-print-directory check-clocks CHECKS_BUILD=$(CURDIR)/build/checks/grt \
+	    CHECKS_CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CHECKS_CLOCK_SPEF= CHECKS_CLOCK_ESTIMATE=global_routing
 
 check-clocks-final:
 	$(MAKE) --no-print-directory check-clocks CHECKS_BUILD=$(CURDIR)/build/checks/final \

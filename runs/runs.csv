@@ -75,3 +75,6 @@ clock-2b,(trial after 59bcefa),clock tree and global route trial (2 threads),8.7
 views-3,59bcefa,hand-off views of release 1.0 (make views beside its sign-off),1.8,n/a,-5.9,n/a,n/a,n/a,n/a,"535 s; equal to views-2: LEF, netlists, SDC and SPEF byte for byte, Liberty models but for the checksum line, GDS but for its date records; models within 1.6 ps of the block at six ports at SS and FF"
 release-1.0,59bcefa,clean checkout: make signoff (4 threads a stage, 12 for detailed routing),1.8,0.0,-5.9,0,0,14955,n/a,"6 h 16 min; repeats grt-12 and route-7 figure for figure (806,377 um, 1,093,384 vias, 31 swaps); SIGNOFF FAIL: 23 groups pass, record fails (runs/signoff.csv held signoff-5 figures), open: slack (hold -5.9 ps, 6 endpoints), electrical (57 / 31 / 62 slew pins), clocks (46 TT clock pins), ir and power (tool error); own checks: clock-tree TT slew and IR 2.71% / 3.25% fail, reset, cells, utilization, correlation and scan shift pass"
 signoff-8,(release-1.0 layout at 59bcefa),whole sign-off with --record on the release layout (-j 8),1.8,0.0,-5.9,n/a,0,14955,n/a,"SIGNOFF OPEN: 23 groups pass, open: power, ir (tool error), slack, clocks, electrical as in release-1.0; record not compared, 16 figures written to runs/signoff.csv (committed); 47 min"
+signoff-9,(release-1.0 layout at 59bcefa; signoff 1.6d),ir and power groups tried again on the release layout,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"both still stop before any analysis: error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero (654 s)"
+clock-3a,8c3bf8c,clock tree and global route trial (4 threads),-1.2,-4.0,7.9,0,n/a,n/a,n/a,"306 far gated leaf drivers moved to the register nearest their old place; tree 318.3/59.3 SS, 6 TT pins; on the GR estimate 364.2/89.8 SS, 303.2/84.5 TT, 9 register pins over 60 ps at TT (grt-12: 349.0/80.3, 288.9/70.6, 55); skew misses; not taken"
+clock-3b,8c3bf8c,clock tree and global route trial (4 threads),0.2,0.0,9.8,0,n/a,n/a,n/a,"306 far gated leaf drivers moved to 10 um from their registers' centroid; tree 318.3/59.3 SS, 10 TT pins; on the GR estimate 347.5/78.4 SS, 287.1/70.6 TT, 6 register pins over 60 ps at TT on three nets (grt-12: 349.0/80.3, 288.9/70.6, 55); 894 slew and 556 hold buffers (1,187 and 528); shift hold +10.4; taken into the flow"

@@ -220,3 +220,55 @@ proc clock_split_nets {limit trunk_limit} {
         puts "clock_split: left over the limit, $entry"
     }
 }
+
+# ---------------------------------------------------------------- far leaf drivers
+# The builder clusters sinks only on nets of more than 200, so a gated
+# branch gets a bare H-tree whose leaf buffers sit at region centres, many
+# of them on or beside the ring macros. On route-7 the leaf drivers of 293
+# gated nets stood 10 to 57 um from the centroid of their registers, and
+# the whole load hung on that one long wire (87 ps of slew at TT at
+# u_staging_ring.select_data1_q[139], run clock-2). Such a driver moves
+# toward its registers until it stands the limit from their centroid, as
+# the clustered leaves do. Moving it all the way lengthened the nets above
+# it and raised the skew (run clock-3).
+proc clock_split_far_leaves {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    set offset 0.0
+    dict for {name properties} [clock_tree_nets [[$block findBTerm clk] getNet]] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {[lindex $properties 0] ne "leaf" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+            continue
+        }
+        set loads {}
+        set flops 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[clock_split_location $iterm]]
+                if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                    set flops 0
+                }
+            }
+        }
+        if {!$flops || ![llength $loads]} {
+            continue
+        }
+        lassign [clock_split_centroid $loads] centre_x centre_y
+        lassign [clock_split_location $driver] x y
+        set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+        if {$distance <= $limit} {
+            continue
+        }
+        set fraction [expr {$limit / $distance}]
+        set target [list [expr {round($centre_x + ($x - $centre_x) * $fraction)}] \
+            [expr {round($centre_y + ($y - $centre_y) * $fraction)}]]
+        clock_split_place [$driver getInst] $target
+        incr moved
+        set offset [expr {$offset + $distance}]
+    }
+    estimate_parasitics -placement
+    puts [format "clock_split: %d leaf drivers moved to %.0f um from their registers' centroid, from %.1f um on average" \
+        $moved $limit [expr {$moved ? $offset / $moved : 0.0}]]
+}

@@ -51,6 +51,7 @@ source $::env(FLOW_ROOT)/flow/scripts/clock_trim.tcl
 # and trunk nets over 58 ps are split in place. The slow corner reads 3 to 5%
 # above the typical one on these nets, and the typical limit is 60 ps.
 source $::env(FLOW_ROOT)/flow/scripts/clock_split.tcl
+clock_split_far_leaves 10
 clock_split_nets 52 58
 
 # ---------------------------------------------------------------- SRAM clock pins

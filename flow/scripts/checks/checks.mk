@@ -79,7 +79,9 @@ check-utilization:
 # ============================================================================
 
 # At CTS the parasitics are estimated; give CHECKS_CLOCK_ODB and
-# CHECKS_CLOCK_SPEF for the final layout.
+# CHECKS_CLOCK_SPEF for the final layout, or CHECKS_CLOCK_ESTIMATE =
+# global_routing for a global-route database.
+CHECKS_CLOCK_ESTIMATE ?=
 check-clocks:
 	@failed=0; \
 	for corner in slow fast typical; do \
@@ -89,7 +91,8 @@ check-clocks:
 	    [ $$corner = typical ] && libs="$(CHECKS_LIBS_typical)"; \
 	    $(call checks_run,$(CHECKS_BUILD)/clocks/$$corner.log,clock_tree, \
 	        CHECK_ODB=$(CHECKS_CLOCK_ODB) CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
-	        CHECK_LAYER_RC=$(CHECKS_RC) CHECK_SPEF=$(CHECKS_CLOCK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree.tcl); \
+	        CHECK_LAYER_RC=$(CHECKS_RC) CHECK_SPEF=$(CHECKS_CLOCK_SPEF) CHECK_ESTIMATE=$(CHECKS_CLOCK_ESTIMATE) \
+	        $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree.tcl); \
 	done; \
 	exit $$failed
 

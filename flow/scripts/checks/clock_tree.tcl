@@ -5,6 +5,7 @@
 # openroad -no_init -exit clock_tree.tcl, one corner per session, with
 #   CHECK_ODB, CHECK_SDC, CHECK_LIBS (that corner's Liberty, macros included),
 #   CHECK_CORNER (slow, fast or typical), and either CHECK_SPEF or CHECK_LAYER_RC
+#   (placement estimate, or with CHECK_ESTIMATE=global_routing the stored route)
 source [file join [file dirname [info script]] report.tcl]
 
 set odb    [input_file CHECK_ODB]
@@ -77,6 +78,11 @@ read_sdc $sdc
 if {[info exists spef]} {
     read_spef $spef
     set parasitics "SPEF [file tail $spef]"
+} elseif {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "global_routing"} {
+    # Trials at global route read the routes stored in the database
+    source $layer_rc
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimate"
 } else {
     source $layer_rc
     estimate_parasitics -placement
@@ -269,6 +275,7 @@ set tree_pins [get_fanout -from [get_ports $clock] -flat]
 set worst_slew 0.0
 set worst_pin ""
 set over 0
+set sinks_over 0
 set unread {}
 foreach pin $tree_pins {
     set slew [get_property $pin slew_max]
@@ -282,6 +289,9 @@ foreach pin $tree_pins {
     }
     if {$slew_limit ne "" && $slew > $slew_limit} {
         incr over
+        if {[dict exists $sinks [get_full_name $pin]]} {
+            incr sinks_over
+        }
     }
 }
 
@@ -291,7 +301,7 @@ if {[llength $tree_pins] == 0 || [llength $unread]} {
 } elseif {$slew_limit eq ""} {
     puts "N/A clock/slew/$corner: $figures; the SDC sets no clock-path max transition"
 } else {
-    item clock/slew/$corner [expr {$over == 0}] [format "%s, %d over the limit of %.0f ps" $figures $over $slew_limit]
+    item clock/slew/$corner [expr {$over == 0}] [format "%s, %d over the limit of %.0f ps (%d register or macro clock pins)" $figures $over $slew_limit $sinks_over]
 }
 
 finish
