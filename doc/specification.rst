@@ -1368,7 +1368,11 @@ settings:
 - The clock wires are estimated with the R and C of M5 and M6, on which the
   tree is routed.
 - Sinks are clustered so that the slew at each clock pin stays within 60 ps
-  at the typical corner. After the tree is built, a driver whose clock pins
+  at the typical corner. The builder clusters only nets of more than 200
+  sinks, so the leaf drivers of gated branches can stand far from their
+  registers. After the tree is built, such a driver more than 10 um from
+  the centroid of its registers moves toward them until it stands 10 um
+  from it (run clock-3). Then a driver whose clock pins
   still slew over 52 ps at the slow corner is split in two, each half
   driving half of its loads, and a trunk net over 58 ps is split in place.
 - The trunk is routed with double width and double spacing.
