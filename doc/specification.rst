@@ -2018,7 +2018,7 @@ Threshold voltages
 
 The flow uses RVT, LVT and SLVT, in that order (``ASAP7_USE_VT``). The
 first one named gives the flops and the tie cells. SLVT cells are capped at
-35% of the logic cells, as the requirements set, and the cell-list check
+35% of the logic cells, the target of section Targets, and the cell-list check
 holds every stage to the cap. The SLVT clock-tree buffers count against
 it. They are used because the first tree, built with the RVT list, reached
 600.7 ps of insertion at SS (run cts-1).
@@ -2229,7 +2229,7 @@ resistance on the 111-load ``net18555``).
 
 The median ratio of global-route to extracted wire capacitance on nets
 over 20 um was 0.997 over 7,292 nets on run route-4 and 1.017 over 7,493
-nets on run route-5, well within the 10% that the requirements allow. The
+nets on run route-5, well within the 10% of section Targets. The
 capacitance is the platform's and is not changed by the factor.
 The clock wires are estimated on M5 and M6, where the tree is routed, in
 place of the platform's clock estimate of 51.4 ohm/um and 0.1445 fF/um. On
@@ -2267,7 +2267,7 @@ estimate to extraction.
      - repair after the tree
      - loss from the tree to extraction of 7.3 ps on run route-4 (-33.6 to
        -40.8 ps) and 22.7 ps on run route-5 (-27.7 to -50.4 ps), both within
-       the margin, which equals the 25 ps that the requirements allow
+       the margin, which equals the 25 ps that section Targets allows
        between the two
    * - ``FLOW_SETUP_MARGIN_GRT``
      - 10 ps
