@@ -67,7 +67,12 @@ changes has been through a detailed route:
   route read +5.4 ps. The shift-mode hold session keeps the stored global route instead
   of routing the block again.
 - The own IR check reads its own pass line; before, it could fail only.
-- A second clock-tree attempt, which moves far gated leaf drivers onto their registers (run `clock-2`), was judged at the tree and not taken: it would raise the extracted skew at SS to about 86 ps.
+- The tree stage moves a gated leaf driver that stands more than 10 um
+  from its registers' centroid to 10 um from it (run `clock-3`, trial
+  3b). On the global-route estimate the register clock pins over 60 ps at
+  TT fall from 55 to 6 and the skew at SS from 80.3 to 78.4 ps. The move
+  onto the registers themselves (run `clock-2`) raised the skew and was
+  not taken.
 
 Closed:
 - specification, interface and review table (`doc/`), with every review finding mapped to a run
