@@ -114,6 +114,23 @@ that global route read, at the edge of a staging-ring bank; whether the
 move or a later step left it there was not traced. A split of the outlier registers onto a
 buffer of their own is the next step for them; it was not run.
 
+Trial clock-3c adds that split to clock-3b: after the move, every
+register more than 25 um from its leaf driver moves to a clone of the
+driver placed at those registers' centroid and fed from the driver's own
+input net, so that it stays at the same depth. On the release placement
+it moved 95 registers to 52 clones. The own clock check on the tree's
+placement estimate reads, in ps (insertion / skew)::
+
+    SS  312.8 / 55.0    FF  225.3 / 44.2    TT  254.2 / 47.1
+    FAIL clock/slew/typical: worst 83.6 ps at clkbuf_leaf_10_clock_root/A over 22912 clock-tree pins, 19 over the limit of 60 ps (0 register or macro clock pins)
+
+Against clock-3b the skew at SS falls by 4.3 ps and no register pin is
+over 60 ps, but nine more tree pins are (the clones' inputs lengthen the
+nets above them), and hold repair after the tree added 5,614 hold
+buffers against 4,871. Its global route was stopped before the end, to
+leave memory for the detailed route of run closure-1 (42 GB of 47), so
+clock-3c is judged at the tree only and is not in the flow.
+
 5. Outcome
 ==========
 
@@ -131,5 +148,5 @@ at 5 ps less setup slack on this set-up's estimate.
   change (closure-1) routes the tree without the move.
 - The trials used the set-up of commit 59bcefa, without the global-route
   resistance factor of run corr-1, which reads setup about 3 ps lower.
-- The three nets of section 4 were not split, and the typical-corner
+- Clock-3c was not judged at global route, and the typical-corner
   figures at the SRAM clock pins rest on the typical-only macro views.
