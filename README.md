@@ -51,6 +51,16 @@ the IR check reads 2.71% on VDD and 3.25% on VSS against 2%. The reset
 simulation, cell lists and SLVT share, utilization, correlation and the
 shift simulation of all 16 chains pass.
 
+Run `closure-1` (`runs/closure-1.rst`) built commit 4d30ceb, the flow
+after the release without the far-leaf move below, from a clean checkout.
+Its sign-off ends `SIGNOFF FAIL`: setup (+2.9 ps), hold in both modes
+(+0.6 ps at FF) and slew now pass in full, and the own IR check passes at
+1.76% on both rails with the new grid. Detailed routing left one short
+between VDD and a clock net on M4 (routing and drc fail), and the clock
+tree routed wider than route-7's: 109 register clock pins over 60 ps at
+TT and 93.1 ps of skew at SS in the own check. The pending list holds
+closure-1's figures. The target table below still gives the release's.
+
 The flow at this commit has changed since the release. None of these
 changes has been through a detailed route:
 - The repair stage also swaps the drivers of pins over the slew limit to
