@@ -98,7 +98,7 @@ Closed:
 - hand-off views from the release layout, with the Liberty models within 1.6 ps of the block at six ports (run `views-3`)
 - sign-off groups whose every item passes on the release layout (run `release-1.0`): lock, design, bench, coverage, mutants, gatesim (all 12 bench runs on the final netlist), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc (122 of 609 windows), lvs (metal trace, no device deck in the kit), corners, parasitics, sdc, constrained, exceptions and goals; antenna is not applicable (the kit has no antenna rules)
 
-Open (each in `signoff/pending` with its figure and cause):
+Open on the release layout (run `closure-1` closes hold, slew and the own IR check, and adds the M4 short; `signoff/pending` holds its figures):
 - hold: -5.9 ps at FF on six scan links into the staging ring's `select_data1_q`, whose capture clock arrives late at the end of one long leaf net; every cell on these paths is RVT, so they need hold buffers and a route (`ulmac:slack`)
 - slew: 57 pins over the 320 ps limit at SS, 31 at TT and 62 at FF, on seven nets, three of them placement buffers with 29 to 112 loads (`ulmac:electrical`); the flow at this commit swaps their drivers (run `eco-7`)
 - clock-pin slew at TT: 46 register clock pins over 60 ps, worst 86.5 ps (`ulmac:clocks`), and 82 clock-tree pins over 60 ps in the own check (`clock_tree`), on the staging ring's gated leaf nets
