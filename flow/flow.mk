@@ -189,13 +189,20 @@ FLOW_ECO_CORES  ?= $(NUM_CORES)
 # swaps (run eco-5). It then moves cells on failing hold paths at FF, in
 # the functional and the shift mode, one threshold up where their setup
 # paths at SS keep 10 ps; on route-7 every such cell was RVT already, so 6
-# functional endpoints are left for buffers (run eco-6). on adds hold and
-# slew buffers and reroutes them; its detailed route stops on pins without
-# an access point (DRT-1231) on nets that the repairs did not touch, and
-# each new attempt starts again from iteration 0 (runs eco-3 and eco-4).
-# off takes the routed layout as it is.
+# functional endpoints are left for buffers (run eco-6). Where a failing
+# hold path has no data cell left to slow, the tree buffer that clocks its
+# launching register moves one threshold up within the clock-tree buffer
+# list, kept only if setup and hold elsewhere hold (run eco-8). on adds
+# hold and slew buffers and reroutes them; its detailed route stops on pins
+# without an access point (DRT-1231) on nets that the repairs did not
+# touch, and each new attempt starts again from iteration 0 (runs eco-3
+# and eco-4). targeted splits clock leaf nets whose sinks lie in two
+# groups, adds hold buffers only at failing endpoints, routes them, and
+# then swaps; its route does not converge yet (run eco-8: 2,503 markers
+# after iteration 1, 1 h 32 min in, with the M1 and M2 spacing markers of
+# iteration 0 unchanged). off takes the routed layout as it is.
 FLOW_ECO        ?= swap
-FLOW_ECO_STAMP   = $(FLOW_TOOLS) $(FLOW_DONT_USE) eco=$(FLOW_ECO) $(if $(filter on,$(FLOW_ECO)),$(FLOW_ECO_CORES))
+FLOW_ECO_STAMP   = $(FLOW_TOOLS) $(FLOW_DONT_USE) eco=$(FLOW_ECO) $(if $(filter on targeted,$(FLOW_ECO)),$(FLOW_ECO_CORES) $(FLOW_ROUTE_CORES))
 
 .PHONY: eco flow-run-eco
 eco: route
@@ -223,6 +230,37 @@ flow-run-eco:
 	    openroad -no_init -no_splash -exit -threads $(FLOW_ECO_CORES) $(FLOW_SCRIPTS)/eco_extract.tcl \
 	    > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }
 	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_OUTPUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	ECO_SPEF=$(FLOW_ECO_DIR)/eco_swap_input.spef ECO_FUNC_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_func.sdc \
+	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+	ECO_CELLS_TCL=$(FLOW_SETUP)/cells.tcl \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_ECO_CORES) $(FLOW_SCRIPTS)/eco_swap.tcl \
+	    > $(FLOW_LOGS)/5_4_eco_swap.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco_swap.log; exit 1; }
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	@grep "^eco_swap: " $(FLOW_LOGS)/5_4_eco_swap.log
+else ifeq ($(FLOW_ECO),targeted)
+# Clock nets split where their sinks lie in two groups, and hold buffers
+# at the endpoints that still fail, routed incrementally (eco.tcl with
+# ECO_REPAIRS = targeted); then the threshold swaps on the extraction of
+# that layout, which need no routing
+flow-run-eco:
+	mkdir -p $(FLOW_ECO_DIR) $(FLOW_LOGS)
+	ECO_INPUT=$(FLOW_RESULTS)/5_route.odb ECO_INPUT_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	ECO_OUTPUT=$(FLOW_ECO_DIR)/eco_routed.odb ECO_DIR=$(FLOW_ECO_DIR) ECO_LOG=$(FLOW_LOGS)/5_4_eco.log \
+	ECO_REPAIRS=targeted \
+	ECO_FUNC_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_func.sdc ECO_SHIFT_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_shift.sdc \
+	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ECO_LAYER_RC=$(FLOW_SETUP)/layer_rc.tcl ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	ECO_ROUTE_ARGS="-or_seed $(call orfs_value,OR_SEED) -droute_end_iter $(call orfs_value,DETAILED_ROUTE_END_ITERATION)" \
+	NUM_CORES=$(FLOW_ECO_CORES) \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_CORES) $(FLOW_SCRIPTS)/eco.tcl \
+	    > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	@grep -E "^ *eco: " $(FLOW_LOGS)/5_4_eco.log
+	ECO_INPUT=$(FLOW_ECO_DIR)/eco_routed.odb ECO_SPEF=$(FLOW_ECO_DIR)/eco_swap_input.spef \
+	ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_ECO_CORES) $(FLOW_SCRIPTS)/eco_extract.tcl \
+	    > $(FLOW_LOGS)/5_4_eco_extract.log 2>&1 || { tail -30 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }
+	ECO_INPUT=$(FLOW_ECO_DIR)/eco_routed.odb ECO_OUTPUT=$(FLOW_RESULTS)/6_1_fill.odb \
 	ECO_SPEF=$(FLOW_ECO_DIR)/eco_swap_input.spef ECO_FUNC_SDC=$(FLOW_ROOT)/flow/constraints/ulmac_func.sdc \
 	ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
 	ECO_CELLS_TCL=$(FLOW_SETUP)/cells.tcl \

@@ -435,19 +435,273 @@ if {$::eco_step eq "repair"} {
 }
 
 # ============================================================================
+# Child: targeted repair (ECO_REPAIRS = targeted)
+# ============================================================================
+
+# Clock nets driven by a tree buffer whose sinks fall into two groups more
+# than ECO_SPLIT_GAP um apart (in x or in y) get a second driver. The
+# buffer moves to the centre of the group nearer to it, and a copy of it,
+# fed from the same net, goes to the centre of the other group, which it
+# then drives. Both drivers stay on the same tree level, so the sinks keep
+# their level count. Such nets came from clusters that straddle an SRAM
+# (run closure-2: a register leaf spanning 142 to 224 um across the
+# staging ring's SRAMs, 131.8 ps of clock-pin slew at TT; a root leaf
+# feeding a bank's write-gate clone 30 um beyond its other gates, the late
+# end of the tree). Edits go by odb, ahead of any parasitics estimate.
+proc eco_split_gap {points} {
+    # Largest gap between consecutive coordinates: {gap threshold}
+    set sorted [lsort -real $points]
+    set best 0
+    set cut 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i] - [lindex $sorted [expr {$i - 1}]]}]
+        if {$gap > $best} {
+            set best $gap
+            set cut [expr {([lindex $sorted $i] + [lindex $sorted [expr {$i - 1}]]) / 2.0}]
+        }
+    }
+    return [list $best $cut]
+}
+
+proc eco_centre {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach {x y} $points {
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [expr {[llength $points] / 2}]
+    return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# Leaf nets of the tree (every sink a flip-flop or a clock gate) with a
+# sink whose slew at the slow corner exceeds ECO_SPLIT_SLEW ps, on the
+# extracted parasitics
+proc eco_slow_leaves {block} {
+    set limit [expr {[eco_setting ECO_SPLIT_SLEW 60] * 1e-12}]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set leaf 1
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set slew [get_property $pin slew_max]
+                set worst [expr {max($worst, [sta::time_ui_sta $slew])}]
+            }
+        }
+        if {$leaf && $worst > $limit} {
+            dict set nets [$net getName] [format %.1f [expr {$worst * 1e12}]]
+        }
+    }
+    puts "eco: [dict size $nets] clock leaf nets with a sink over [eco_setting ECO_SPLIT_SLEW 60] ps of slew at the slow corner"
+    return $nets
+}
+
+proc eco_split_leaves {block candidates} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {[eco_setting ECO_SPLIT_GAP 25] * $dbu}]
+    set core [$block getCoreArea]
+    set splits {}
+    foreach name [dict keys $candidates] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set driver [$output getInst]
+        set master [$driver getMaster]
+        if {![string match BUF* [$master getName]]} {
+            continue
+        }
+        set sinks {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        lassign [eco_split_gap $xs] gap_x cut_x
+        lassign [eco_split_gap $ys] gap_y cut_y
+        if {max($gap_x, $gap_y) <= $limit} {
+            continue
+        }
+        set axis [expr {$gap_x >= $gap_y ? 1 : 2}]
+        set cut [expr {$axis == 1 ? $cut_x : $cut_y}]
+        set low {}
+        set high {}
+        foreach sink $sinks {
+            if {[lindex $sink $axis] < $cut} {
+                lappend low $sink
+            } else {
+                lappend high $sink
+            }
+        }
+        # The group on the driver's side keeps it
+        lassign [$driver getLocation] dx dy
+        set side [expr {$axis == 1 ? $dx : $dy}]
+        if {$side < $cut} {
+            set near $low
+            set far $high
+        } else {
+            set near $high
+            set far $low
+        }
+        set input_net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input_net [$iterm getNet]
+                set input_pin [[$iterm getMTerm] getName]
+            }
+        }
+        if {$input_net eq "" || $input_net eq "NULL"} {
+            continue
+        }
+        set output_pin [[$output getMTerm] getName]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set points {}
+        foreach sink $near {
+            lappend points [lindex $sink 1] [lindex $sink 2]
+        }
+        lassign [eco_centre $points] nx ny
+        set points {}
+        foreach sink $far {
+            lappend points [lindex $sink 1] [lindex $sink 2]
+        }
+        lassign [eco_centre $points] fx fy
+        set clamp {{x y w h core} {
+            list [expr {max([$core xMin], min([$core xMax] - $w, $x - $w / 2))}] \
+                 [expr {max([$core yMin], min([$core yMax] - $h, $y - $h / 2))}]
+        }}
+        set before_span [expr {max($gap_x, $gap_y) / double($dbu)}]
+        $driver setLocation {*}[apply $clamp $nx $ny $width $height $core]
+        $driver setPlacementStatus PLACED
+        set copy_name [$driver getName]_eco
+        set suffix 0
+        while {[$block findInst $copy_name] ne "NULL"} {
+            set copy_name [$driver getName]_eco[incr suffix]
+        }
+        set copy [odb::dbInst_create $block $master $copy_name]
+        set net_name [$net getName]_eco
+        set count 0
+        while {[$block findNet $net_name] ne "NULL"} {
+            set net_name [$net getName]_eco[incr count]
+        }
+        set new_net [odb::dbNet_create $block $net_name]
+        $new_net setSigType CLOCK
+        [$copy findITerm $input_pin] connect $input_net
+        [$copy findITerm $output_pin] connect $new_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $copy setLocation {*}[apply $clamp $fx $fy $width $height $core]
+        $copy setPlacementStatus PLACED
+        lappend splits [format "%s (%d and %d sinks, gap %.1f um, %s ps)" [$net getName] [llength $near] [llength $far] $before_span [dict get $candidates $name]]
+    }
+    puts "eco: [llength $splits] clock nets split at a gap over [eco_setting ECO_SPLIT_GAP 25] um"
+    foreach line $splits {
+        puts "eco:   split $line"
+    }
+    global_connect
+    return [llength $splits]
+}
+
+# The split step: the functional constraints find the slow leaves, and
+# odb edits split them. Parasitics estimates taken before such edits are
+# not valid after them (EST-0104), so the hold repair runs in a session of
+# its own on the written database.
+if {$::eco_step eq "split"} {
+    eco_load $::env(ECO_STEP_INPUT)
+    set block [ord::get_db_block]
+    remove_fillers
+    set channel [open $::eco_dir/eco_before.txt w]
+    foreach inst [$block getInsts] {
+        puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $channel
+    set before [eco_snapshot $block]
+    set ::clock_tree_built 1
+    eco_parasitics $block $::eco_dir/eco_before.spef
+    read_sdc $::env(ECO_FUNC_SDC)
+    eco_parasitics $block $::eco_dir/eco_before.spef
+    eco_report func start
+    eco_split_leaves $block [eco_slow_leaves $block]
+    set changed [eco_changed_nets $block $before]
+    eco_append_list $::eco_dir/eco_changed_nets.txt $changed
+    puts "eco: [llength $changed] nets changed by the splits"
+    write_db $::env(ECO_STEP_OUTPUT)
+    exit
+}
+
+# Hold repair under one mode's constraints with a small margin. Nothing
+# else is repaired here: setup and slew are left to the threshold swaps
+# after the route, which need no routing.
+if {$::eco_step eq "targeted"} {
+    set mode $::env(ECO_MODE)
+    set sdc [expr {$mode eq "shift" ? $::env(ECO_SHIFT_SDC) : $::env(ECO_FUNC_SDC)}]
+    eco_load $::env(ECO_STEP_INPUT)
+    set block [ord::get_db_block]
+    set before [eco_snapshot $block]
+    set ::clock_tree_built 1
+    eco_parasitics $block $::eco_dir/eco_before.spef
+    read_sdc $sdc
+    eco_parasitics $block $::eco_dir/eco_before.spef
+    eco_report $mode start
+    eco_unrouted {
+        repair_timing -hold -hold_margin [eco_setting ECO_TARGET_HOLD_MARGIN 3] -setup_margin 0
+    }
+    eco_report $mode hold
+    set changed [eco_changed_nets $block $before]
+    eco_append_list $::eco_dir/eco_changed_nets.txt $changed
+    puts "eco: [llength $changed] nets changed in $mode mode"
+    write_db $::env(ECO_STEP_OUTPUT)
+    exit
+}
+
+# ============================================================================
 # Repairs: functional, shift, functional again
 # ============================================================================
 
 set start [clock seconds]
 if {![eco_setting ECO_RESUME 0]} {
-    foreach stale {eco_before.txt eco_changed_nets.txt eco_before.spef eco_func.odb eco_shift.odb eco_repaired.odb} {
+    foreach stale {eco_before.txt eco_changed_nets.txt eco_before.spef eco_split.odb eco_func.odb eco_shift.odb eco_repaired.odb} {
         file delete $::eco_dir/$stale
     }
 }
 eco_child extract none $::env(ECO_INPUT) $::eco_dir/eco_before.spef
-eco_child repair func $::env(ECO_INPUT) $::eco_dir/eco_func.odb
-eco_child repair shift $::eco_dir/eco_func.odb $::eco_dir/eco_shift.odb
-eco_child repair func $::eco_dir/eco_shift.odb $::eco_dir/eco_repaired.odb
+if {[eco_setting ECO_REPAIRS full] eq "targeted"} {
+    eco_child split func $::env(ECO_INPUT) $::eco_dir/eco_split.odb
+    eco_child targeted func $::eco_dir/eco_split.odb $::eco_dir/eco_func.odb
+    eco_child targeted shift $::eco_dir/eco_func.odb $::eco_dir/eco_repaired.odb
+} else {
+    eco_child repair func $::env(ECO_INPUT) $::eco_dir/eco_func.odb
+    eco_child repair shift $::eco_dir/eco_func.odb $::eco_dir/eco_shift.odb
+    eco_child repair func $::eco_dir/eco_shift.odb $::eco_dir/eco_repaired.odb
+}
 puts "eco: repairs took [expr {[clock seconds] - $start}] s"
 
 # ============================================================================

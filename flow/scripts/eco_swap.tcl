@@ -11,6 +11,10 @@
 # at the fast corner then move one threshold up, in the functional mode
 # and then in the shift mode, where every path through them keeps the
 # setup margin at the slow corner, and a round that costs setup is undone.
+# A failing hold path with no data cell left to slow gets a later launch:
+# the tree buffer that clocks its launching register moves one threshold
+# up within the set-up's clock-tree buffer list, where setup and hold
+# elsewhere allow.
 # Parasitics come from the routed layout's extraction (ECO_SPEF), read for
 # both corners.
 
@@ -124,8 +128,20 @@ foreach library $::env(ECO_FAST_LIBS) {
     read_liberty -corner fast $library
 }
 read_db $::env(ECO_STEP_INPUT)
+# Parasitics before constraints: the port budgets count from the mean clock
+# arrival at the registers, which the constraints compute when they are
+# read ('signoff help timing', port budgets). Read before the parasitics,
+# that mean came from unannotated nets and picked another reference
+# register, 8.2 ps earlier at SS than the one that sign-off picks on the
+# same layout (run closure-2: +4.5 ps here against -3.7 ps in sign-off on
+# the paths from axi_arready).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::eco_shift_sdc : $::env(ECO_FUNC_SDC)}]
+# A load that the constraints set after the parasitics is timed only once
+# they are read again
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -668,6 +684,93 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
         break
     }
 }
+
+# ---------------------------------------------------------------- launch clock swaps
+# A failing hold path whose data cells are all at the highest threshold
+# (closure-2: a flop, a NAND2 and an OA21 in RVT into an SRAM address pin)
+# can still be mended without routing by launching it later: the tree
+# buffer that drives the launching register's clock pin moves one
+# threshold up within the set-up's clock-tree buffer list, on the same
+# footprint. That delays every register on the leaf, so the swap stays
+# only where setup at SS keeps its start or the margin and hold at FF gets
+# no worse anywhere; otherwise it is undone.
+proc eco_launch_leaf {path} {
+    set launch [lindex [eco_data_cells $path] end]
+    if {$launch eq "" || ![[$launch getMaster] isSequential]} {
+        return ""
+    }
+    foreach iterm [$launch getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        return [$driver getInst]
+    }
+    return ""
+}
+set tree_buffers [dict create]
+foreach flavour [array names setup_cts_buffers] {
+    foreach name $setup_cts_buffers($flavour) {
+        dict set tree_buffers $name 1
+    }
+}
+set clock_swaps 0
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set leaves [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set leaf [eco_launch_leaf $path]
+        if {$leaf ne "" && [dict exists $tree_buffers [[$leaf getMaster] getName]]} {
+            dict set leaves [$leaf getName] $leaf
+        }
+    }
+    if {![dict size $leaves]} {
+        break
+    }
+    lassign [eco_endpoints slow max] wns_before tns_before
+    lassign [eco_endpoints fast min] hold_before hold_tns_before
+    set changed {}
+    dict for {name leaf} $leaves {
+        set old [[$leaf getMaster] getName]
+        set next [eco_neighbour $old {SL L L R}]
+        if {$next eq "" || ![dict exists $tree_buffers $next] || [$leaf isDoNotTouch]} {
+            continue
+        }
+        if {[replace_cell [eco_sta_inst $leaf] $next]} {
+            lappend changed [list $leaf $old]
+        }
+    }
+    if {![llength $changed]} {
+        puts "eco_swap: launch clock round $round, no leaf buffer can move up ([dict size $leaves] leaves)"
+        break
+    }
+    lassign [eco_endpoints slow max] wns_after tns_after
+    lassign [eco_endpoints fast min] hold_after hold_tns_after
+    if {($wns_after < $wns_before && $wns_after < $setup_margin) || $tns_after < $tns_before
+        || $hold_tns_after < $hold_tns_before} {
+        foreach item $changed {
+            lassign $item leaf old
+            replace_cell [eco_sta_inst $leaf] $old
+        }
+        puts "eco_swap: launch clock round $round undone: setup WNS [sta::format_time $wns_after 1]\
+            TNS [sta::format_time $tns_after 1], hold TNS [sta::format_time $hold_tns_after 1] ps"
+        break
+    }
+    incr clock_swaps [llength $changed]
+    foreach item $changed {
+        lassign $item leaf old
+        puts "eco_swap: launch clock round $round, [$leaf getName] $old to [[$leaf getMaster] getName]"
+    }
+}
+puts "eco_swap: $clock_swaps launch clock buffers moved up"
+
 eco_mode_line swapped
 eco_hold_left
 lassign [eco_share $block] slvt logic

@@ -55,6 +55,10 @@ if {$side eq "block"} {
     read_verilog $::env(COMPARE_NETLIST)
     link_design ulmac
     set ::clock_tree_built 1
+    # Parasitics before the constraints, whose port budgets take their
+    # reference register from the mean clock arrival, and again after them
+    # for the loads that they set
+    read_spef $::env(COMPARE_SPEF)
     read_sdc $::env(COMPARE_SDC)
     read_spef $::env(COMPARE_SPEF)
     report_parasitic_annotation

@@ -73,6 +73,12 @@ read_db $odb
 # The SDC sets propagated clocks and the budgets' reference pins once the
 # tree is built
 set ::clock_tree_built 1
+if {[info exists spef]} {
+    # Parasitics before the constraints as in sign-off: the port budgets'
+    # reference register comes from the mean clock arrival when the
+    # constraints are read
+    read_spef $spef
+}
 read_sdc $sdc
 
 if {[info exists spef]} {

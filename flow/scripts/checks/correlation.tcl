@@ -31,18 +31,25 @@ foreach lib $libs {
 }
 read_db $odb
 set ::clock_tree_built 1
-read_sdc $sdc
 source $layer_rc
 
 # ============================================================================
 # Setup slack
 # ============================================================================
 
+# Parasitics before the constraints: the port budgets count from the mean
+# clock arrival at the registers, which the constraints compute when they
+# are read ('signoff help timing', port budgets); the SPEF is read again
+# after them for the loads that they set
 if {$measure eq "setup_slack"} {
     if {[info exists spef]} {
         read_spef $spef
+        read_sdc $sdc
+        read_spef $spef
         set source "SPEF [file tail $spef]"
     } else {
+        estimate_parasitics -placement
+        read_sdc $sdc
         estimate_parasitics -placement
         set source "placement estimate"
     }
@@ -59,6 +66,8 @@ if {$measure eq "setup_slack"} {
 # ============================================================================
 # Wire capacitance
 # ============================================================================
+
+read_sdc $sdc
 
 # Nets are selected by the half perimeter of their pins, which the routed
 # length can only exceed
