@@ -19,27 +19,34 @@ and descriptors on its west edge, reads payload from the NoC on its north
 edge, exchanges it with the PDCP cipher engine on its east edge and feeds the
 LDPC encoder on its south edge. The ports, formats and registers are
 specified in the Flatonia-ULMAC Interface document, and the design in the
-Flatonia-ULMAC Specification. The figures in these notes come from run
-route-7, the flow at commit 7ae07b2 with the repair stage in its swap mode,
-and from the views that run views-2 wrote from its final layout, unless a
-row names another run. Release 1.0 (run release-1.0, commit 59bcefa, a
-clean checkout) repeats route-7 figure for figure, and the views that it
-built (run views-3) equal those of views-2: the LEF, the netlists, the SDC
-and the SPEF files are the same, the Liberty models differ only in the
-database checksum of their header line, and the GDS only in its date
-records.
+Flatonia-ULMAC Specification.
+
+The figures in these notes come from the final layout of run eco-8 and from
+the views that run views-5 wrote from it, unless a row names another run.
+Run eco-8 takes the routed database of run closure-2 (commit 36cdd3a, a
+clean checkout) and runs on it the repair stage of commit b12be9e. Every
+stage up to detailed routing has the same inputs at both commits, so the
+placement, clock tree and routing are closure-2's. The repair stage swaps
+88 cells on failing setup paths to a lower threshold, with the port budgets
+now taken from a reference register found on the extracted parasitics, and
+moves the leaf buffer that launches the last hold path one threshold up
+(``clkbuf_3_0__f_u_descriptor_rings.queue0_clock``, ``BUFx16f_ASAP7_75t_SL``
+to ``BUFx16f_ASAP7_75t_L``). Neither change moves a wire.
 
 The die is 282.528 x 203.040 um (57,364 um2), and the core sits 2.16 um
 inside it on every side. Signals are routed on M2 to M7, and M8 and M9 carry
 the power straps.
 
-The block is not signed off. On the release layout setup at SS passes
-with +1.8 ps, while hold at FF (-5.9 ps in both modes), slew (57 pins over
-320 ps at SS) and the clock-pin slew at TT miss (run release-1.0; run
-signoff-7 read the same on route-7). Sign-off's ir and power groups stop
-on the limits' macro powers before any analysis. The misses stand in the sign-off
-configuration's pending list, and the figures will change with the layout
-that closes them.
+The block is not signed off. Sign-off on the layout of run eco-8 (``make
+signoff`` at commit b12be9e) ends ``SIGNOFF FAIL`` with 25 groups passing.
+Setup and hold pass at every corner in both modes, with +5.3 ps of setup at
+SS and +0.5 ps of hold at FF. The slack group fails only on its pending
+row, which has nothing left to cover. The clocks group is open on the
+clock-pin slew at TT (`Insertion delay and skew`_), and the ir and power
+groups stop on the limits' 0 mW macro powers before any analysis (`Static
+drop`_). The block's own clock check misses insertion at SS and skew at
+every corner. The misses stand in the sign-off configuration's pending
+list, and the figures will change with the layout that closes them.
 
 Hand-off views
 ==============
@@ -49,9 +56,9 @@ layout, and ``make views-only VIEWS_RESULTS=folder`` writes them from an
 existing results folder without running the flow. The folder's README names
 the layout and its hash.
 
-The views now handed over were written by run views-2 from the final
-layout of run route-7 (``6_final.odb``, sha256 8f610495...). They are
-listed below with the run that made each one.
+The views now handed over were written by run views-5 from the final
+layout of run eco-8 (``6_final.odb``, sha256 b83e7b7d...). They are listed
+below with the run that made each one.
 
 .. list-table::
    :header-rows: 1
@@ -65,34 +72,34 @@ listed below with the run that made each one.
      - ``ulmac.gds``
      - the final layout as the flow streams it, with the platform's layer
        map, filler, decap and tap cells included
-     - route-7, copied and checked by views-2
+     - eco-8, copied and checked by views-5
    * - LEF abstract
      - ``ulmac.lef``
      - outline, pins with their layers, obstructions (`What the abstract
        obstructs`_)
-     - views-2
+     - views-5
    * - Liberty
      - ``ulmac_slow.lib``, ``ulmac_typical.lib``, ``ulmac_fast.lib``
      - timing model at SS, TT and FF in the functional mode, each written
        in a session of its own
-     - views-2, estimates (typical-only SRAM timing)
+     - views-5, estimates (typical-only SRAM timing)
    * - Netlist
      - ``ulmac.v``, ``ulmac_physical.v``
      - the final netlist without physical-only cells, and with them and
        the supply connections
-     - views-2
+     - views-5
    * - SPEF
      - ``ulmac_slow.spef``, ``ulmac_typical.spef``, ``ulmac_fast.spef``
      - extracted parasitics for each corner
-     - views-2
+     - views-5
    * - SDC
      - ``ulmac_func.sdc``, ``ulmac_shift.sdc``
-     - the functional and scan-shift constraints as signed off
-     - views-2, from the flow's constraints
+     - the functional and scan-shift constraints that sign-off reads
+     - views-5, from the flow's constraints
    * - Scan chains
      - ``ulmac_scan_chains.txt``
      - the 16 chains in shift order, with the polarity of each flop
-     - route-7, copied by views-2
+     - closure-2's tree stage, kept by eco-8, copied by views-5
 
 The views have the limits below, which the parent must allow for.
 
@@ -102,7 +109,7 @@ The views have the limits below, which the parent must allow for.
 - The models are written from the functional constraints without
   ``set_driving_cell``, because the driver of the ``clk`` port would
   otherwise enter every arc of the model. They hold no OCV derate and no
-  clock uncertainty. The block was signed off with a 5% derate on cells and
+  clock uncertainty. Sign-off times the block with a 5% derate on cells and
   nets (10% on the SRAMs), so the parent applies its own derate to the
   model's arcs.
 - The models carry the block's insertion delay in every clock-to-output and
@@ -128,7 +135,7 @@ The signal pins are on M4 on the east and west edges and on M5 on the north
 and south edges, 24 nm wide and 84 nm deep from the die edge (``clk``
 384 nm deep). Pins of one group are at least two tracks apart, and the north
 and south windows leave three M5 tracks (0.144 um) per pin. The groups in
-the LEF abstract of run views-2 are listed below, with the span from the
+the LEF abstract of run views-5 are listed below, with the span from the
 first to the last pin centre along the edge in die coordinates (x on the
 north and south edges, y on the east and west edges).
 
@@ -201,7 +208,7 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are pins on the M9 straps, 1.6 um wide, which alternate
-every 2.72 um across the die. The straps in the LEF abstract of run views-2
+every 2.72 um across the die. The straps in the LEF abstract of run views-5
 are listed below.
 
 .. list-table::
@@ -232,7 +239,7 @@ use, counted from the mean arrival of ``clk`` at the block's port registers.
 For an input, the peer's clock arrival, clock-to-output and wire to the
 block's pin must lie within the budget after that mean arrival. For an
 output, the wire from the block's pin and the peer's setup must fit within
-the budget before the next such edge. The block's side is signed off with a
+the budget before the next such edge. Sign-off times the block's side with a
 BUFx4_ASAP7_75t_R driving each input and a 10 fF load on each output, and the
 peers must present no slower driver and no larger load. The time left inside
 the block is what remains of the 909 ps period after the budget and the
@@ -320,12 +327,13 @@ Insertion delay and skew
 ------------------------
 
 The table below gives the block's own clock check on the extracted final
-layout of run route-7, one session a corner, with the signed-off drivers
-and derates. Insertion is the latest (late-derated) arrival at a register or
+layout of run eco-8, one session a corner, with the drivers and derates of
+sign-off. Insertion is the latest (late-derated) arrival at a register or
 SRAM clock pin from the ``clk`` pin. Skew is the spread of arrivals over all
 17,534 clock pins of ``clk``, 13 SRAM pins included. The mean is the mean
-arrival at the registers, against which the port budgets count, and the
-port spread is the largest distance of a port register from that mean.
+arrival at the 17,521 registers, against which the port budgets count, and
+the port spread is the largest distance of one of the 1,908 port registers
+from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -338,36 +346,47 @@ port spread is the largest distance of a port register from that mean.
      - Port spread
      - Limits
    * - SS
-     - 319.1 ps
-     - 75.9 ps
-     - 254.6 ps
-     - 26.4 ps
+     - 360.1 ps
+     - 107.6 ps
+     - 261.5 ps
+     - 36.0 ps
      - 350, 80, 45 ps
    * - TT
-     - 260.7 ps
-     - 64.0 ps
-     - 206.3 ps
-     - 23.2 ps
+     - 302.3 ps
+     - 98.5 ps
+     - 211.8 ps
+     - 30.3 ps
      - 350, 80, 45 ps
    * - FF
-     - 234.7 ps
-     - 60.9 ps
-     - 182.4 ps
-     - 23.1 ps
+     - 274.0 ps
+     - 95.9 ps
+     - 187.3 ps
+     - 27.8 ps
      - 350, 80, 45 ps
 
-Insertion, skew and port spread meet their limits at every corner. The
-clock-pin slew does not. The same check reads the slew at every one of the
-22,806 pins of the clock tree, and at TT 82 of them exceed the
-specification's 60 ps, the worst at 93.9 ps on the input of the staging
-ring's ``select1`` clock buffer ``clkbuf_4_4__f_u_staging_ring.select1_clk_clone``.
-Sign-off counts 46 register clock pins over the limit, the worst at 86.5 ps
-(run signoff-7). At SS and FF the worst tree-pin slew is 94.8 and 97.4 ps,
-and the constraints set no clock-path limit there. The SRAM clock-pin loads
-come from typical-only views, so the figures at the SRAM pins are
-estimates.
+Insertion misses the specification's 350 ps at SS, and skew misses its 80 ps
+at every corner. The port spread meets its limit at every corner. The late
+end at every corner is ``u_staging_ring.g_bank[2].write_data_q[108]``. Its
+clock comes through the third bank's write-gate clone
+``u_staging_ring.g_bank[2].u_write_gate.u_icg_clone``, which hangs with
+eight other clock gates on one root leaf net that spans 52 um
+(``clknet_leaf_34_clock_root``, traced in run closure-2). The early end at
+SS and TT is ``u_read_tracker.r_data_q[136]``, and at FF the clock pin of
+the reorder buffer's high SRAM. The figures equal those of run closure-2,
+since the repair stage moved only one leaf buffer and neither end hangs on
+it.
 
-The Liberty models of run views-2 give the clock-tree-path arcs below on
+The clock-pin slew misses as well. The same check reads the slew at every
+one of the 22,842 pins of the clock tree, and at TT 62 of them exceed the
+specification's 60 ps, 8 of them register or SRAM clock pins. The worst is
+137.5 ps at the clock pin of the write-gate clone above. Sign-off counts 8
+of its 17,601 clock pins over the limit at TT in both modes, the worst at
+131.8 ps at ``u_staging_ring.g_bank[3].write_data_q[89]``. At SS and FF the
+worst tree-pin slew is 142.0 and 136.9 ps at the clone's clock pin, and the
+constraints set no clock-path limit there. The SRAM clock-pin loads come
+from typical-only views, so the figures at the SRAM pins are estimates.
+
+The Liberty models of run views-5 give the clock-tree-path arcs below on
 ``clk``, without derate and with an ideal input slew. They are the earliest
 and latest arrivals at the block's clock pins, rise and fall. They include
 the SRAM clock pins, whose loads come from the typical-only views, so the
@@ -383,33 +402,33 @@ arcs are estimates.
      - Maximum (rise, fall)
    * - ``ulmac_slow.lib``
      - SS
-     - 202.5, 216.2 ps
-     - 294.0, 315.9 ps
+     - 209.6, 222.5 ps
+     - 333.0, 362.1 ps
    * - ``ulmac_typical.lib``
      - TT
-     - 165.9, 176.6 ps
-     - 242.0, 261.7 ps
+     - 170.4, 181.0 ps
+     - 281.6, 308.6 ps
    * - ``ulmac_fast.lib``
      - FF
-     - 147.5, 152.1 ps
-     - 218.9, 237.2 ps
+     - 150.7, 154.6 ps
+     - 256.4, 280.3 ps
 
 To balance the block against the cipher engine and the encoder, the parent's
 tree must bring ``clk`` to each peer's registers at about the block's mean
-arrival at its port registers (254.6 ps at SS after the ``clk`` pin on
-route-7), since the port budgets count from that mean.
+register arrival (261.5 ps at SS after the ``clk`` pin on eco-8), since the
+port budgets count from that mean.
 
 Timing model against the block
 ------------------------------
 
-Run views-2 timed the Liberty models against the block's own netlist and
+Run views-5 timed the Liberty models against the block's own netlist and
 SPEF in OpenSTA (``make views-compare``), at an input and an output of three
 interfaces. Both sides were timed without derate, without clock uncertainty
 and without a driving cell, with a 10 fF load on each output and the ``clk``
 edge at the pin as the reference. Clock-to-output is the latest arrival at
 the output pin, and setup is the time the input must arrive before the
-``clk`` edge. The last column gives the block under the signed-off
-conditions (5% OCV, 10% on the SRAMs, BUFx4 drivers on every input and on
+``clk`` edge. The last column gives the block under the conditions of
+sign-off (5% OCV, 10% on the SRAMs, BUFx4 drivers on every input and on
 ``clk``), which the model leaves to the parent. The results are listed below.
 
 .. list-table::
@@ -422,101 +441,101 @@ conditions (5% OCV, 10% on the SRAMs, BUFx4 drivers on every input and on
      - Model
      - Block
      - Model minus block
-     - Block, signed-off conditions
+     - Block, sign-off conditions
    * - ``axi_arvalid``
      - clock-to-output
      - SS
-     - 495.8 ps
-     - 497.4 ps
-     - -1.6 ps
      - 532.9 ps
+     - 535.2 ps
+     - -2.3 ps
+     - 572.5 ps
    * - ``axi_arvalid``
      - clock-to-output
      - FF
-     - 325.4 ps
-     - 326.9 ps
-     - -1.5 ps
-     - 348.1 ps
+     - 354.1 ps
+     - 355.9 ps
+     - -1.8 ps
+     - 378.6 ps
    * - ``axi_rvalid``
      - setup
      - SS
-     - 55.8 ps
-     - 55.8 ps
+     - 76.0 ps
+     - 76.0 ps
      - 0.0 ps
-     - 73.9 ps
+     - 90.2 ps
    * - ``axi_rvalid``
      - setup
      - FF
-     - -9.3 ps
-     - -9.3 ps
+     - 2.2 ps
+     - 2.2 ps
      - 0.0 ps
-     - -0.9 ps
+     - 10.7 ps
    * - ``cipher_out_valid``
      - clock-to-output
      - SS
-     - 602.8 ps
-     - 603.3 ps
+     - 617.8 ps
+     - 618.4 ps
+     - -0.6 ps
+     - 659.9 ps
+   * - ``cipher_out_valid``
+     - clock-to-output
+     - FF
+     - 412.5 ps
+     - 413.0 ps
      - -0.5 ps
-     - 644.1 ps
-   * - ``cipher_out_valid``
-     - clock-to-output
-     - FF
-     - 395.8 ps
-     - 396.4 ps
-     - -0.6 ps
-     - 421.1 ps
+     - 438.6 ps
    * - ``cipher_in_valid``
      - setup
      - SS
-     - 174.6 ps
-     - 174.6 ps
+     - 183.9 ps
+     - 183.9 ps
      - 0.0 ps
-     - 229.2 ps
+     - 232.1 ps
    * - ``cipher_in_valid``
      - setup
      - FF
-     - 49.1 ps
-     - 49.1 ps
+     - 53.2 ps
+     - 53.2 ps
      - 0.0 ps
-     - 75.0 ps
+     - 77.9 ps
    * - ``encoder_valid``
      - clock-to-output
      - SS
-     - 587.3 ps
-     - 587.9 ps
-     - -0.6 ps
-     - 627.8 ps
+     - 575.8 ps
+     - 576.6 ps
+     - -0.8 ps
+     - 616.0 ps
    * - ``encoder_valid``
      - clock-to-output
      - FF
-     - 381.9 ps
-     - 382.5 ps
-     - -0.6 ps
-     - 406.5 ps
+     - 367.2 ps
+     - 368.1 ps
+     - -0.9 ps
+     - 391.3 ps
    * - ``encoder_ready``
      - setup
      - SS
-     - 168.3 ps
-     - 168.3 ps
+     - 195.8 ps
+     - 195.8 ps
      - 0.0 ps
-     - 196.3 ps
+     - 228.2 ps
    * - ``encoder_ready``
      - setup
      - FF
-     - 52.4 ps
-     - 52.4 ps
+     - 56.1 ps
+     - 56.1 ps
      - 0.0 ps
-     - 63.3 ps
+     - 69.1 ps
 
 Under the same conditions the models give setup exactly, and clock-to-output
-0.5 to 1.6 ps earlier than the block. The model's setup arcs are single values
-that do not depend on the input slew. The signed-off conditions add 21 to
-41 ps to clock-to-output and 8 to 55 ps to setup, and the parent covers
-that difference with its own derate and drivers. The figures at ports whose
-paths reach an SRAM would also rest on the typical-only SRAM views. None of
-the six ports above has such a path. A timing session on the netlist and
-SPEF of run views-2 traced up to 20 of the worst paths at each port at SS,
-and none passes an SRAM pin.
+0.5 to 2.3 ps earlier than the block. The model's setup arcs are single
+values that do not depend on the input slew. The conditions of sign-off add
+22.7 to 41.5 ps to clock-to-output and 8.5 to 48.2 ps to setup, and the
+parent covers that difference with its own derate and drivers. The figures
+at ports whose paths reach an SRAM would also rest on the typical-only SRAM
+views. None of the six ports above has such a path. A timing session on
+the netlist and SPEF of run views-5 traced up to 20 of the worst paths at
+each port at SS, and none passes an SRAM pin.
 
 Resets
 ======
@@ -604,8 +623,9 @@ capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not signed off.
 Scan chains
 -----------
 
-The block has 16 chains and 17,597 scan flops in the chain file of run
-views-2. All flip-flops are in a chain except the four reset synchronizer
+The block has 16 chains and 17,597 scan flops in the chain file that the
+tree stage of run closure-2 wrote and run eco-8 keeps, as run views-5 hands
+it over. All flip-flops are in a chain except the four reset synchronizer
 flops. The chain lengths are listed below.
 
 .. list-table::
@@ -623,12 +643,14 @@ flops. The chain lengths are listed below.
      - 3,297
 
 The chains are stitched in the layout and regrouped by clock leaf after the
-tree, and the handed-over netlist holds them. ``SDFHx1`` has only an
+tree, and the handed-over netlist holds them. The scan flops (``SDFHx1``,
+and ``SDFHx2`` or ``SDFHx3`` where the flow upsized one) have only an
 inverted output, so the data inverts along a chain, and
 ``ulmac_scan_chains.txt`` gives the polarity of each flop. The shift
 simulation passes through all 16 chains on the final netlist of run
-release-1.0, which is route-7's (own scan check, 13 chains of 1,100 flops
-and 3 of 1,099).
+closure-2 (own scan check). It has not been run on the final netlist of
+run eco-8, whose repair stage changes cell thresholds only and leaves every
+chain connection as it is.
 
 Power
 =====
@@ -638,114 +660,98 @@ Grid connection
 
 The parent's grid must connect to the block's ``VDD`` and ``VSS`` straps on
 M9 (`Supply pins`_), through V9 from the Pad layer or by bumps on the
-straps. The block's
-static IR drop is judged with ideal feed points on those straps, so the
-parent must feed at least the points below. The array has a 40 um pitch and
-is centred on the grid in both directions. Each rail takes the strap nearest
-each 40 um column and a point every 40 um along it, 35 points a rail. The
-array is generated from the grid by ``flow/scripts/power/sources.tcl``
-(``make power-sources``) into the sign-off configuration. Its points on
-route-7's grid are listed below, and each lies on an M9 pin of the LEF
-abstract of run views-2. The points of run ir-1 on route-5's grid, whose
-straps stood elsewhere, are listed after them for the drop below.
+straps. The block's static IR drop is judged with ideal feed points on
+those straps, so the parent must feed at least the points below. The array
+has a 40 um pitch and is centred on the grid in both directions. Each rail
+takes the strap nearest each 40 um column and a point every 40 um along it,
+35 points a rail. The array is generated from the grid by
+``flow/scripts/power/sources.tcl`` (``make power-sources``) into the
+sign-off configuration. Its points on the grid of run pdn-2, which the
+layout of run eco-8 has, are listed below, and each lies on an M9 pin of
+the LEF abstract of run views-5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 46 28
+   :widths: 12 58 30
 
    * - Rail
-     - Layout
      - x of the columns (um)
      - y of the rows (um)
    * - ``VDD``
-     - route-7
      - 22.516, 60.596, 104.116, 142.196, 180.276, 223.796, 261.876
      - 21.520 to 181.520, every 40
    * - ``VSS``
-     - route-7
      - 19.796, 57.876, 101.396, 139.476, 177.556, 221.076, 259.156
      - 21.520 to 181.520, every 40
-   * - ``VDD``
-     - route-5 (run ir-1)
-     - 23.876, 67.396, 100.036, 143.556, 187.076, 219.716, 263.236
-     - 21.520 to 181.520, every 40
-   * - ``VSS``
-     - route-5 (run ir-1)
-     - 18.436, 61.956, 105.476, 138.116, 181.636, 225.156, 268.676
-     - 21.813 to 181.813, every 40
 
 Macro power
 -----------
 
-Static IR drop is judged at the typical corner with the cells at the bench
-workload's activity. Each SRAM draws the 3.09 mW that its Liberty view gives
-it on the workload, whatever its size, plus the macro power in the
-sign-off limits. The powers are listed below against those of the
-specification's section Power grid.
+Static IR drop is analysed at the typical corner (0.7 V). Each SRAM is taken
+at the 3.09 mW that its Liberty view gives it at the 909 ps period, whatever
+its size, plus the macro power in the sign-off limits. The powers are listed
+below against those of the specification's section Power grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 20 24 24
+   :widths: 28 12 25 35
 
    * - Macro
      - Count
      - Specification
-     - Sign-off limits now
-     - Run ir-1 (route-5)
+     - Analysed (Liberty and limits)
    * - ``fakeram_256x128``
      - 10
      - 4 mW
      - 3.09 + 0.91 = 4.0 mW
-     - 3.09 + 4 = 7.1 mW
    * - ``fakeram_256x64``
      - 2
      - 2 mW
      - 3.09 + 0 = 3.09 mW
-     - 3.09 + 2 = 5.1 mW
    * - ``fakeram_32x46``
      - 1
      - 1 mW
      - 3.09 + 0 = 3.09 mW
-     - 3.09 + 1 = 4.1 mW
+
+The 13 SRAMs are analysed at 49.3 mW in all, and each one at or above its
+specified power.
 
 Static drop
 -----------
 
-The block's static drop on route-5, from that layout's feed points above,
-is listed below. Run ir-1 judged it with the earlier macro powers, 84.3 mW
-in the SRAMs of the 102.71 mW that the block draws on the workload (run
-signoff-3). On the release layout, which is route-7's, sign-off's ir
-group does not run on the present limits. The own check (run ir-2) reads
-2.71% (18.9 mV) on VDD and 3.25% (22.8 mV) on VSS against 2%, both at the
-token store's 32x46 SRAM (19.2, 195.1 um), with that SRAM at 3.09 mW and
-every cell at OpenSTA's default activity, about five times the workload's
-cell power. The grid after the release gives that SRAM M6 and M7 straps
-of its own, and its trial on route-7 reads 1.65% and 1.86% (run pdn-2);
-no layout with that grid has been routed.
+Sign-off's ir group, which judges the drop with the cells at the bench
+workload's activity, stops before any analysis, because the command takes
+only a macro power above zero and the limits give 0 mW to the 256x64 and
+32x46 SRAMs. The pending list keeps it as a tool item. It stopped in the
+same way on the layout of run eco-8 and on that of run closure-2, where run
+signoff-10 tried it again with signoff 1.6d. The own check (``make
+check-ir``) stands in for it. It takes the SRAMs at the powers above and
+every cell at OpenSTA's default activity, 158 mW in all, which is well above
+the workload's power, so it reads the drop high. Its result on the layout of
+run eco-8 is listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 16 22 12 50
 
    * - Rail
      - Drop
      - Limit
      - Worst node
    * - ``VDD``
-     - 4.00% (28.0 mV)
+     - 1.71% (12.0 mV)
      - 2%
-     - 32x46 SRAM, top-left corner
+     - token store's 32x46 SRAM (19.2, 195.1 um)
    * - ``VSS``
-     - 4.42% (30.9 mV)
+     - 1.76% (12.3 mV)
      - 2%
-     - 32x46 SRAM, top-left corner
+     - token store's 32x46 SRAM (19.2, 195.1 um)
 
-The drop misses its limit on route-5. Route-7 has the flow's next grid,
-with M8 and M9 pairs every 5.44 um and the small SRAM's own M5 straps, and
-its M9 straps are those of `Supply pins`_. The drop is measured from the
-block's feed points, and the parent's grid down to those points adds its
-own drop, so the chip's IR budget must share the rail's limit between the
-parent and the block.
+The grid of run pdn-2 has M8 and M9 pairs every 5.44 um and gives the
+token store's SRAM M5, M6 and M7 straps of its own. The drop is measured
+from the block's feed points, and the parent's grid down to those points
+adds its own drop, so the chip's IR budget must share the rail's limit
+between the parent and the block.
 
 Placement
 =========
@@ -806,7 +812,7 @@ keep the following off the block:
 What the abstract obstructs
 ---------------------------
 
-The LEF abstract of run views-2 obstructs the layers below.
+The LEF abstract of run views-5 obstructs the layers below.
 
 .. list-table::
    :header-rows: 1
