@@ -83,3 +83,6 @@ closure-1,4d30ceb,"clean checkout: make signoff (4 threads a stage, 12 for detai
 clock-4,(trial after 36cdd3a),clock tree and global route trial (4 threads),7.7,0.0,6.7,0,n/a,n/a,n/a,"trial 3c of clock-3 on the pdn-2 placement (closure-1's, equal to closure-2's): 87 registers over 25 um from their leaf driver on 51 clones; leaf nets with a register over 40 um 7 (3b alone 17); GR estimate 395.3/113.7 SS, 189 TT tree pins, 6 register pins (3b: 390.3/107.6, 169, 10); worst slew at a clone's input; not taken"
 closure-2,36cdd3a,"clean checkout: make signoff (4 threads a stage, 12 for detailed routing)",-3.7,-10.4,-0.1,0,0,n/a,101548,"6 h 39 min; GR 0 overflow, -15.1 / +10.0 ps; DRT clean at iteration 8 (4 h 19 min), 824,894 um; repair stage -44.5 -> +4.5 ps with 62 swaps; SIGNOFF FAIL: setup -3.7 SS (8 input paths from axi_arready), hold -0.055 FF (1 SRAM address pin), clocks 8 register pins over 60 ps at TT (worst 131.8), routing and drc pass in full, electrical passes; own clock skew 107.6 SS, insertion 360.1 SS (miss); own IR 1.71% / 1.76% passes"
 views-4,36cdd3a,"make views and make views-compare on closure-2's final layout",n/a,n/a,n/a,n/a,n/a,n/a,101561,"every view written (status 0, about 7 min); Liberty models within 2.3 ps of the block at six ports (views-3: 1.6); integration notes not renewed"
+signoff-10,36cdd3a,"signoff run --only ir,power on closure-2's final layout (signoff 1.6d, 2 jobs)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"both groups stop again: error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero (576 s); tool rows kept"
+eco-8,b12be9e,"repair stage and sign-off on closure-2's routed database (stages up to route unchanged), 4 threads, 12 for the targeted route",5.3,0.0,0.5,n/a,0,n/a,101548,"constraints read after the parasitics: 88 swaps, setup -44.5 -> +6.0 ps on the stage's view; leaf clock buffer of the queue-0 registers SL -> L: hold -0.1 -> +0.5 ps; SIGNOFF FAIL 25 passed: slack passes every item (fails only on its emptied pending row), clocks 8 register pins over 60 ps at TT, ir/power tool error; targeted mode (5 leaf splits, 8 hold buffers) stopped in its route: 3,076 markers after iteration 0, 2,503 after iteration 1, 1 h 32 min"
+views-5,b12be9e,"make views-only and make views-compare on eco-8's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 2.3 ps of the block at six ports; integration notes renewed from this run"
