@@ -2332,6 +2332,42 @@ hold session, which routed the block globally again after the last setup
 repair (run corr-1). The flow after release 1.0 corrects both: the
 estimate takes the rules' resistance times 1.25, with which route-7's
 global route reads -55.5 ps against -52.2 ps extracted, and the session
-keeps the stored route. The margins stay at 40, 25 and 10 ps until a
-closure run on that flow measures its own losses, and they are not
-handed to the next block as final before then.
+keeps the stored route.
+
+Run closure-2 is the closure run on that flow (commit 36cdd3a, a clean
+checkout), and run eco-8 repeats its repair stage with the port budgets
+read as sign-off reads them. The worst setup slack at SS at each stage is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage and parasitics
+     - Worst slack
+     - Loss to extraction
+   * - placement, placement estimate (run closure-2)
+     - +7.4 ps
+     - 51.9 ps
+   * - after the tree, placement estimate (run closure-2)
+     - +24.5 ps
+     - 69.0 ps
+   * - global route, global-route estimate (run closure-2)
+     - -15.1 ps
+     - 29.4 ps
+   * - routed, extracted, before the repair stage (run eco-8)
+     - -44.5 ps
+     - 
+   * - final, extracted, after 88 threshold swaps (run eco-8)
+     - +5.3 ps
+     - 
+
+The resistance factor halved the loss from global route to extraction
+(56.3 to 29.4 ps), but the losses from placement and from the tree still
+exceed their margins by 12 and 44 ps, and the block meets setup only
+through the repair stage's swaps (SLVT 6.16% of the logic cells against
+the 35% cap). Hold lost more than its 10 ps margin at one SRAM address pin
+between global route and extraction (-0.1 ps before the repair stage).
+The margins stay at 40, 25, 10 ps and 10 ps, since no run has tried wider
+ones, and the next block takes them with these measured losses, not as
+values that cover them.
