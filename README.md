@@ -36,7 +36,7 @@ commit 36cdd3a, so only the repair and final stages ran again; no clean
 checkout of b12be9e was built. Its sign-off ends `SIGNOFF FAIL` with 25
 groups passing. Setup (+5.3 ps at SS) and hold (+0.5 ps at FF) pass at
 every corner in both modes, and the slack group fails only on its emptied
-pending row, which this commit removes. Open are the clock-pin slew at TT
+pending row, which the pending list no longer holds. Open are the clock-pin slew at TT
 (8 register pins, sign-off's clocks group), the own clock check's skew and
 insertion, and the ir and power groups, which stop on the limits' macro
 powers (tool items).
@@ -110,7 +110,7 @@ Closed:
 - setup and hold at every corner in both modes on the extracted layout: setup +5.3 ps at SS after 88 threshold swaps, hold +0.5 ps at FF after one leaf clock buffer moved one threshold up, all without new routing (run `eco-8`)
 - global and detailed routing on M2 to M7 with no violation, fill cells and GDS (runs `release-1.0` and `closure-2`)
 - slew within 320 ps at every corner on the extracted layout (runs `closure-1` and `closure-2`)
-- static IR drop in the own check, which stands in for sign-off's ir group: 1.71% on VDD and 1.76% on VSS against 2% (run `closure-2`, grid of run `pdn-2`)
+- static IR drop in the own check, which stands in for sign-off's ir group: 1.71% on VDD and 1.76% on VSS against 2% (runs `closure-2` and `eco-8`, grid of run `pdn-2`)
 - clock insertion within 350 ps and skew within 80 ps at every corner on the extracted layout (own clock check on run `release-1.0`; closure-2 misses both, see below), and the port registers within 45 ps of the mean (runs `release-1.0` and `closure-2`)
 - correlation: global-route wire capacitance within 10% of extraction, post-tree setup slack within 25 ps of the final slack (own check on runs `release-1.0` and `closure-2`)
 - hand-off views from the latest layout, with the Liberty models within 2.3 ps of the block at six ports (run `views-5`, layout of run `eco-8`)
