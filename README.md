@@ -118,7 +118,7 @@ Closed:
 
 Open on the layout of run `eco-8` (each item is a row of `signoff/pending`):
 - clock-pin slew at TT: 8 register clock pins over 60 ps, worst 131.8 ps, on leaf nets whose registers sit on both sides of the staging ring's SRAMs; splitting them on the routed layout needs a route that did not converge (`ulmac:clocks`, run `eco-8`)
-- clock tree in the own check: skew 107.6 / 98.5 / 95.9 ps at SS / TT / FF against 80 ps, insertion 360.1 ps at SS against 350 ps, 62 clock-tree pins over 60 ps at TT; the late end is behind the third bank's write-gate clone on a root leaf net that spans 52 um (`clock_tree`; attempts clock-1 to clock-3, trial clock-4)
+- clock tree in the own check: skew 107.6 / 98.5 / 95.9 ps at SS / TT / FF against 80 ps, insertion 360.1 ps at SS against 350 ps, 62 clock-tree pins over 60 ps at TT; the late end is behind the third bank's write-gate clone on a root leaf net that spans 52 um (`clock_tree`; attempts clock-1 to clock-3, trials clock-4 and clock-5, the latter a tree-stage split of leaves that straddle a gap, 97.6 ps of skew at SS on the global-route estimate against 107.6 without, not taken)
 - static IR drop: sign-off's ir group stops on the limits' macro powers (`ulmac:ir`, tool item); the own check, which stands in, passes at 1.71% on VDD and 1.76% on VSS
 - power: sign-off's power group stops on the same error (`ulmac:power`, tool item)
 - the repair stage's routed modes (`FLOW_ECO=on` and `targeted`) sweep the whole die in every router iteration and have not finished on a full layout; the targeted mode left 2,503 markers after iteration 1, among them about 2,400 M1 and M2 spacing markers of unknown cause (runs `eco-3`, `eco-4`, `eco-8`)
