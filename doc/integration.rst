@@ -33,6 +33,16 @@ moves the leaf buffer that launches the last hold path one threshold up
 (``clkbuf_3_0__f_u_descriptor_rings.queue0_clock``, ``BUFx16f_ASAP7_75t_SL``
 to ``BUFx16f_ASAP7_75t_L``). Neither change moves a wire.
 
+Release 1.1 (commit 8b4a8e0, run release-1.1) rebuilt this layout from a
+clean checkout in one ``make signoff``. Every figure that the run prints,
+from the tree stage to sign-off's setup and hold slack, equals closure-2's
+and eco-8's, and its sign-off ends ``SIGNOFF OPEN`` with 26 groups
+passing (open: clocks, ir and power). Run views-6 wrote the views again
+from release 1.1's final layout, and its model comparison gives views-5's
+figures to 0.1 ps. The database hashes differ from eco-8's (the cause was
+not traced), so the hash quoted below is eco-8's and the views of
+release 1.1 carry their own in their README.
+
 The die is 282.528 x 203.040 um (57,364 um2), and the core sits 2.16 um
 inside it on every side. Signals are routed on M2 to M7, and M8 and M9 carry
 the power straps.

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Run clock-5: tree-stage split of leaf nets that straddle a gap (trial)
-=====================================================================
+======================================================================
 
 Run clock-5 is a fourth attempt at the clock tree's misses, judged at
 global route. On the routed layout of run closure-2 the worst clock pins

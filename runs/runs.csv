@@ -87,3 +87,5 @@ signoff-10,36cdd3a,"signoff run --only ir,power on closure-2's final layout (sig
 eco-8,b12be9e,"repair stage and sign-off on closure-2's routed database (stages up to route unchanged), 4 threads, 12 for the targeted route",5.3,0.0,0.5,n/a,0,n/a,101548,"constraints read after the parasitics: 88 swaps, setup -44.5 -> +6.0 ps on the stage's view; leaf clock buffer of the queue-0 registers SL -> L: hold -0.1 -> +0.5 ps; SIGNOFF FAIL 25 passed: slack passes every item (fails only on its emptied pending row), clocks 8 register pins over 60 ps at TT, ir/power tool error; targeted mode (5 leaf splits, 8 hold buffers) stopped in its route: 3,076 markers after iteration 0, 2,503 after iteration 1, 1 h 32 min"
 views-5,b12be9e,"make views-only and make views-compare on eco-8's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 2.3 ps of the block at six ports; integration notes renewed from this run"
 clock-5,8b4a8e0,"trial: tree-stage split of leaf nets straddling a gap over 25 um, tree and global route on the placement of the run started 09:27 UTC 2026-12-29, 4 threads",8.5,0.0,10.0,0,n/a,n/a,n/a,"44 leaves split; global-route estimate: skew 97.6 ps at SS (107.6 without), insertion 383.4 (390.3), 152 tree pins over 60 ps at TT (169), 8 register pins (10); new worst pin 212.0 ps at TT on the third bank write gate output net; 794 hold buffers at global route (247); not taken"
+release-1.1,8b4a8e0,"clean checkout: make signoff (4 threads a stage, 12 for detailed routing)",5.3,0.0,0.5,0,0,n/a,101548,"5 h 46 min 52 s, peak 45.07 GB; every figure equals closure-2 (to the route) and eco-8 (repair stage); DRT clean at iteration 8 (3 h 31 min); SIGNOFF OPEN 26 passed: clocks (8 register pins over 60 ps at TT), ir and power (tool error on 0 mW macro powers); own clock check fails (skew 107.6 SS, insertion 360.1 SS); own IR 1.71% / 1.76%, correlation, scan, reset, cells, utilization pass"
+views-6,8b4a8e0,"make views-only and make views-compare on release-1.1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 2.3 ps of the block at six ports, views-5's figures to 0.1 ps"
