@@ -17,12 +17,11 @@ top_supply_layer = "M9"
 # for the 32x46. The analysis adds macro_mw to the power that the SRAM
 # Liberty gives each instance, and the kit's SRAM Liberty gives every size
 # the same clock energy (1.345 pJ per edge), about 3.09 mW at 909 ps. The
-# 256x128 is therefore brought up to 4 mW. The 256x64 and the 32x46 add
-# nothing and are still analysed above their specified power.
+# 256x128 is therefore brought up to 4 mW. The 256x64 and the 32x46 take
+# their Liberty power alone, which is above their specified power, so they
+# have no entry (a macro_mw entry must be above zero).
 [power]
 macro_mw.fakeram_256x128 = 0.91
-macro_mw.fakeram_256x64  = 0.0
-macro_mw.fakeram_32x46   = 0.0
 
 # ---------------------------------------------------------------- clocks
 [[timing.clock]]
