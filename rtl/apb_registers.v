@@ -382,9 +382,11 @@ module apb_registers (
 
             case (core_state)
 
-                // A request left over from before a reset is never served
+                // Held until the start-up count ends. The APB side sees
+                // core_up low before then and drops any request that it
+                // raised on a stale core_up, so no refused access is served.
                 CORE_WAIT_LOW: begin
-                    if (!request_sync) begin
+                    if (core_up && !request_sync) begin
                         core_active <= 1'b0;
                         core_state  <= CORE_IDLE;
                     end
