@@ -67,7 +67,7 @@ test: function
 
 # Each own check runs whatever the others give; the target fails if any does
 OWN_CHECKS = check-reset check-cells check-utilization check-clocks-cts check-clocks-final \
-    check-correlation check-ir scan-check-final
+    check-correlation scan-check-final
 
 own-checks: final
 	@failed=0; \

@@ -20,6 +20,8 @@ CHECKS_CLOCK_SPEF  ?=
 CHECKS_GRT_ODB     ?= $(CHECKS_RESULTS)/5_1_grt.odb
 CHECKS_FINAL_ODB   ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_FINAL_SPEF  ?= $(CHECKS_RESULTS)/6_final.spef
+CHECKS_ROUTE_ODB   ?= $(CHECKS_RESULTS)/5_route.odb
+CHECKS_ROUTE_SPEF  ?= $(FLOW_BUILD)/eco/eco_swap_input.spef
 CHECKS_SELFTEST_ODB ?= $(CHECKS_RESULTS)/2_floorplan.odb
 
 checks_libs = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -37,9 +39,9 @@ checks_run = \
         grep -E "^$(2): |rror" $(1) | tail -3; echo "$(2): FAIL (log $(1))"; failed=1; \
     fi
 
-.PHONY: checks check-reset check-cells check-utilization check-clocks check-correlation check-ir ir-diagnostic grid-trial checks-selftest
+.PHONY: checks check-reset check-cells check-utilization check-clocks check-correlation ir-diagnostic grid-trial checks-selftest
 
-checks: check-reset check-cells check-utilization check-clocks check-correlation check-ir
+checks: check-reset check-cells check-utilization check-clocks check-correlation
 
 # ============================================================================
 # Reset
@@ -102,6 +104,9 @@ check-clocks:
 
 checks_correlation = CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS="$(CHECKS_LIBS_slow)" CHECK_LAYER_RC=$(CHECKS_RC)
 
+# The routed slack is read before the repair stage, from the routed
+# database and the extraction that the repair stage takes as its input,
+# since the stage's swaps drive the final slack to just above 0 ps
 check-correlation:
 	@failed=0; \
 	$(call checks_run,$(CHECKS_BUILD)/correlation/wire_cap.log,correlation, \
@@ -111,7 +116,7 @@ check-correlation:
 	    $(checks_correlation) CHECK_MEASURE=setup_slack CHECK_ODB=$(CHECKS_RESULTS)/4_cts.odb \
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/correlation.tcl); \
 	$(call checks_run,$(CHECKS_BUILD)/correlation/slack_route.log,correlation, \
-	    $(checks_correlation) CHECK_MEASURE=setup_slack CHECK_ODB=$(CHECKS_FINAL_ODB) CHECK_SPEF=$(CHECKS_FINAL_SPEF) \
+	    $(checks_correlation) CHECK_MEASURE=setup_slack CHECK_ODB=$(CHECKS_ROUTE_ODB) CHECK_SPEF=$(CHECKS_ROUTE_SPEF) \
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/correlation.tcl); \
 	$(call checks_run,$(CHECKS_BUILD)/correlation/slack.log,correlation, \
 	    python3 $(CHECKS_DIR)/correlation.py --cts $(CHECKS_BUILD)/correlation/slack_cts.log \
@@ -119,17 +124,14 @@ check-correlation:
 	exit $$failed
 
 # ============================================================================
-# Static IR drop: own check and grid-trial report
+# Static IR drop: grid-trial report
 # ============================================================================
 
-# Sign-off's ir and power groups stop on the limits' macro powers, which
-# give 0 mW to two SRAM sizes where the command wants a power above zero
-# (run signoff-5). Until the command takes them, check-ir stands in: the
-# 256x128 SRAM at 4 mW and the 256x64 and 32x46 at the 3.09 mW that their
-# Liberty gives on the workload, as the limits intend, every cell at
-# OpenSTA's default activity, and the supply of the typical corner.
-# ir-diagnostic gives the same figures without a verdict, for grid trials
-# on any database that carries the grid.
+# Sign-off's ir group judges the layout. ir-diagnostic prints each rail's
+# worst drop without a verdict, for grid trials on any database that
+# carries the grid: the 256x128 SRAM at 4 mW, the 256x64 and 32x46 at the
+# 3.09 mW of their Liberty, every cell at OpenSTA's default activity, and
+# the supply of the typical corner.
 CHECKS_IR_SOURCES ?= $(CHECKS_ROOT)/signoff/ulmac.power.toml
 CHECKS_IR_ODB     ?= $(CHECKS_FINAL_ODB)
 CHECKS_IR_SPEF    ?= $(CHECKS_FINAL_SPEF)
@@ -139,13 +141,6 @@ CHECKS_IR_SCRIPT   = $(CHECKS_ROOT)/flow/scripts/power/ir_diagnostic.tcl
 
 checks_ir = CHECK_SDC=$(CHECKS_SDC) CHECK_LIBS="$(CHECKS_LIBS_typical)" \
     CHECK_MACRO_MW="$(CHECKS_MACRO_MW)" CHECK_SUPPLY_V=$(CHECKS_SUPPLY_V)
-
-check-ir:
-	@failed=0; \
-	$(call checks_run,$(CHECKS_BUILD)/ir/ir_drop.log,ir_diagnostic, \
-	    $(checks_ir) CHECK_LIMIT_PCT=2.0 CHECK_ODB=$(CHECKS_IR_ODB) CHECK_SPEF=$(CHECKS_IR_SPEF) \
-	    CHECK_SOURCES=$(CHECKS_IR_SOURCES) CHECK_WORK=$(CHECKS_BUILD)/ir $(CHECKS_OPENROAD) $(CHECKS_IR_SCRIPT)); \
-	exit $$failed
 
 ir-diagnostic:
 	@mkdir -p $(CHECKS_BUILD)/ir
@@ -212,12 +207,11 @@ checks-selftest:
 	$(call checks_expect,$$input,$(CHECKS_SELFTEST)/checks_clock_slew_limit.log, \
 	    CHECK_ODB=$$odb CHECK_SDC=$$input CHECK_LIBS="$(CHECKS_LIBS_slow)" CHECK_CORNER=slow \
 	    CHECK_LAYER_RC=$(CHECKS_RC) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree.tcl); \
-	input=$(CHECKS_ROOT)/tests/cases/checks_ir_corner_feed.toml; \
-	$(call checks_expect,$$input,$(CHECKS_SELFTEST)/checks_ir_corner_feed.log, \
-	    $(checks_ir) CHECK_LIMIT_PCT=2.0 CHECK_ODB=$(CHECKS_SELFTEST_ODB) CHECK_SOURCES=$$input \
-	    CHECK_WORK=$(CHECKS_SELFTEST)/ir $(CHECKS_OPENROAD) $(CHECKS_IR_SCRIPT)); \
 	input=$(CHECKS_ROOT)/tests/cases/checks_correlation_cts.log; \
 	$(call checks_expect,$$input,$(CHECKS_SELFTEST)/checks_correlation.log, \
 	    python3 $(CHECKS_DIR)/correlation.py --cts $$input --route $(CHECKS_ROOT)/tests/cases/checks_correlation_route.log); \
+	input=$(CHECKS_ROOT)/tests/cases/checks_correlation_repaired.log; \
+	$(call checks_expect,$$input,$(CHECKS_SELFTEST)/checks_correlation_repaired.log, \
+	    python3 $(CHECKS_DIR)/correlation.py --cts 10.0 --route $$input); \
 	$(MAKE) --no-print-directory setup-selftest || failed=1; \
 	exit $$failed

@@ -59,6 +59,7 @@ if {$measure eq "setup_slack"} {
         finish
     }
     puts [format "FIGURE setup_slack_ps %.2f" $slack]
+    puts "DATABASE [file tail $odb]"
     item setup_slack 1 [format "worst setup slack %.2f ps on %s with %s" $slack [file tail $odb] $source]
     finish
 }

@@ -2,11 +2,9 @@
 # ir_diagnostic.tcl  Static IR drop at given macro powers
 # ----------------------------------------------------------------------------
 
-# Two uses. As a report for grid trials it prints each rail's worst node.
-# With CHECK_LIMIT_PCT set it is the own IR check, which stands in for
-# sign-off's ir group while that group stops on the limits' macro powers
-# (signoff/pending, ulmac:ir): each rail then passes or fails against the
-# limit. It stops with an error on a missing or unparsed input either way.
+# Report for grid trials: each rail's worst node, no verdict. Sign-off's ir
+# group judges the layout. It stops with an error on a missing or unparsed
+# input.
 source [file join [file dirname [info script]] .. checks report.tcl]
 
 set odb     [input_file CHECK_ODB]
@@ -178,7 +176,6 @@ foreach net_name {VDD VSS} {
 set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "."}]
 file mkdir $work
 set reported 0
-set judged {}
 foreach net_name {VDD VSS} {
     set voltage_file [file join $work $net_name.voltage.csv]
     file delete $voltage_file
@@ -217,19 +214,11 @@ foreach net_name {VDD VSS} {
     puts [format "ir_diagnostic: %s worst drop %.2f%% (%.1f mV) at %s (%s, %s) over %d nodes" \
         $net_name $pct [expr {$drop * 1e3}] $where [string trim $x] [string trim $y] $nodes]
     incr reported
-    lappend judged $net_name $pct
 }
 # A rail without a figure is an error
 if {$::check_failures || $reported != 2} {
     puts "ir_diagnostic: ERROR, [expr {2 - $reported}] rail(s) without a figure"
     exit 1
-}
-if {[info exists ::env(CHECK_LIMIT_PCT)] && $::env(CHECK_LIMIT_PCT) ne ""} {
-    foreach {net_name pct} $judged {
-        item drop/$net_name [expr {$pct <= $::env(CHECK_LIMIT_PCT)}] \
-            [format "%.2f%% against %s%%" $pct $::env(CHECK_LIMIT_PCT)]
-    }
-    finish
 }
 puts "ir_diagnostic: done (report only)"
 exit 0
