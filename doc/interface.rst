@@ -437,6 +437,8 @@ A grant is laid out in ``grant_data`` as below.
    * - [17:0]
      - TB size
      - bytes, 0 to 262,143. A grant of 0 bytes is accepted and discarded.
+       It updates no bucket, records no slot, and neither counts as the
+       first grant after ``rst_n`` nor moves R or GRANT_COUNT.
    * - [21:18]
      - HARQ
      - HARQ process, carried to ``encoder_harq``
@@ -490,7 +492,8 @@ At most one burst per ID is outstanding. An ID is offered again only after
 the fourth beat of its previous burst has been taken, and an AR with that
 ID is offered from the second edge after that beat's handshake at the
 earliest. The slave can return the first beat of a burst in the cycle after
-its AR handshake.
+its AR handshake. A beat for a burst whose AR is offered but not yet accepted
+breaks AXI, and its outcome is free.
 
 Cipher packets
 --------------
@@ -537,7 +540,9 @@ encoder) follow the rules below.
 The APB slave inserts wait states while the request crosses to ``clk`` and
 its acknowledge returns, which takes several ``pclk`` cycles. An access to the
 token store (CHANNEL_CONFIG, CHANNEL_BUCKET) also waits for the end of the
-grant being scheduled.
+grant being scheduled. A grant is scheduled until its picks, BSR and padding
+have been handed to the data path, so the wait has no bound while the cipher
+or encoder port holds the data path back.
 
 Registers
 =========
@@ -635,8 +640,8 @@ The fields of CONTROL, STATUS and IRQ_ENABLE are listed below.
    * - STATUS
      - [1]
      - axi_protocol
-     - an R beat had an ID not outstanding, or ``axi_rlast`` on the wrong
-       beat
+     - an R beat had an ID on which no burst had been issued, or
+       ``axi_rlast`` on the wrong beat
    * - STATUS
      - [2]
      - descriptor_drop
@@ -897,8 +902,8 @@ A reset on ``presetn`` alone has the effects below.
 - From the assertion ``apb_pready`` is 0 and an APB transfer in progress is
   abandoned. A write that had already been handed to the ``clk`` side may take
   effect.
-- ``apb_irq`` is 0 while the reset lasts and follows STATUS and IRQ_ENABLE
-  again within three ``pclk`` cycles after the release.
+- ``apb_irq`` is 0 from the first ``pclk`` edge of the reset and follows
+  STATUS and IRQ_ENABLE again within three ``pclk`` cycles after the release.
 - The core, its registers, its traffic and all ``clk`` ports go on
   unchanged.
 
@@ -931,8 +936,8 @@ bit, which raises ``apb_irq`` when its IRQ_ENABLE bit is 1.
      - the beat's data is replaced by zeros
      - axi_error
      - AXI_ERROR_COUNT, per beat
-   * - R beat with an ID that is not outstanding
-     - the beat is dropped
+   * - R beat with an ID on which no burst has been issued
+     - the beat is dropped, whatever its response
      - axi_protocol
      - none
    * - ``axi_rlast`` on a beat other than the fourth, or missing on the
