@@ -587,8 +587,10 @@ together or in any order, and released in any order.
    * - ``rst_n``
      - The whole ``clk`` domain: grant queue, descriptor rings, tracker,
        reorder buffer, packer and staging ring are empty, and every register
-       returns to its reset value. The APB slave is not reset, and an APB
-       access that finds the core in reset ends with ``apb_pslverr`` = 1.
+       returns to its reset value. The APB slave is not reset. An APB
+       access that meets the reset, or starts within 8 ``pclk`` cycles
+       after its release, may end with ``apb_pslverr`` = 1, and then has no
+       effect.
        Software writes the configuration again afterwards.
    * - ``presetn``
      - The APB slave and its synchronizers only. Core traffic and the

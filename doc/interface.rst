@@ -716,7 +716,8 @@ The outcome of each kind of access is listed below.
    * - Read or write of a mapped register
      - ``apb_pslverr`` = 0
    * - Any access that starts while the core is in reset, as seen in
-       ``pclk``
+       ``pclk``, which lasts until at most 8 ``pclk`` cycles after ``rst_n``
+       rises
      - ``apb_pslverr`` = 1, ``apb_prdata`` = 0, no effect
    * - Any access to an unmapped address
      - ``apb_pslverr`` = 1, ``apb_prdata`` = 0, no effect
@@ -882,11 +883,14 @@ A reset on ``rst_n`` alone has the effects below at the ports.
   read data or cipher packet issued before the reset may arrive after it.
 - All registers return to their reset values, all queues, rings and counters
   are empty, and ``apb_irq`` falls within three ``pclk`` cycles.
-- An APB access that finds the core in reset ends with ``apb_pslverr`` = 1. An
-  access in progress when the reset begins ends either with ``apb_pslverr`` =
-  1 or, when the ``clk`` side serves it after the release, normally. A write
-  in progress may take effect after the release in either case. Software
-  writes the configuration again after a core reset.
+- An APB access that finds the core in reset ends with ``apb_pslverr`` = 1,
+  ``apb_prdata`` = 0 and no effect. In ``pclk`` the reset lasts until at most
+  8 ``pclk`` cycles after ``rst_n`` rises, and an access that starts later is
+  served. An access in progress when the reset begins ends the same way, or
+  normally where the ``clk`` side had carried it out before the reset, which
+  then returns the register to its reset value. No access is carried out
+  after the release unless it ends normally. Software writes the
+  configuration again after a core reset.
 
 The ready outputs rise no earlier than the third ``clk`` edge after ``rst_n``
 rises. A transfer offered from the first cycle after the release is taken once

@@ -111,6 +111,17 @@ each side. The handshake restores itself after a reset of either side,
 because a new request is raised only after the acknowledge of the last one has
 been seen low.
 
+After a core reset the ``clk`` side takes no request until its start-up
+count ends, 41 edges after the reset synchronizer releases it, which is at
+most 40.0 ns after ``rst_n`` rises. The core therefore counts as in reset for
+at least 44 ``clk`` cycles (40 ns) from the first edge of the reset. The
+``pclk`` side sees the reset through its synchronizer within three ``pclk``
+edges (30 ns) and refuses any access that it started on the old state, and
+the dropped request crosses back in three ``clk`` edges, before the count
+ends. The release reaches ``pclk`` at most 70 ns after ``rst_n`` rises, so an
+access that starts within 8 ``pclk`` cycles of the release may still be
+refused. An access is either refused with no effect or served, never both.
+
 Modes
 -----
 
@@ -222,7 +233,8 @@ cycles of each clock are listed below.
      - 4 (3.64 ns)
      - none
      - The crossing handshake restores itself. An APB access that meets a
-       short core reset is served after the release.
+       short core reset is refused with no effect, and one that starts more
+       than 8 ``pclk`` cycles after the release is served.
    * - ``presetn``
      - none
      - 4 (40 ns)
