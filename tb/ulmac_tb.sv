@@ -1336,6 +1336,7 @@ module ulmac_tb;
 
         set_peers_steady();
         sweep_transfer(0);
+        access_after_core_reset();
         configure_random();
         traffic_round(20, 3, 1, 3000, 0, 500, 8000);
         check_registers();
@@ -1436,6 +1437,212 @@ module ulmac_tb;
         configure_random();
         traffic_round(20, 3, 1, 3000, 0, 500, 8000);
         check_registers();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: reset_access
+    // ------------------------------------------------------------------------
+
+    // A setup phase sampled at one of the first 8 pclk edges after the rst_n release may
+    // be refused
+    localparam int SERVED_EDGE = 9;
+
+    // Register 0 CONTROL, 1 IRQ_ENABLE, 2 CHANNEL_CONFIG of a random channel, with a value
+    // other than its reset value
+    function automatic void pick_access(int target, output logic [11:0] address, output logic [31:0] value);
+        value = 0;
+        case (target)
+            0: begin
+                address = REG_CONTROL;
+                value   = random_range(1, 3);
+            end
+            1: begin
+                address = REG_IRQ_ENABLE;
+                value   = random_range(1, 15);
+            end
+            default: begin
+                address      = REG_CONFIG + 12'(4 * random_range(0, 31));
+                value[3:0]   = random_range(0, 15);
+                value[7:4]   = random_range(0, 15);
+                value[11:8]  = random_range(0, 15);
+                value[14:12] = random_range(0, 7);
+                value[15]    = 1'b1;
+            end
+        endcase
+    endfunction
+
+    function automatic string register_name(logic [11:0] address);
+        if (address == REG_CONTROL)
+            return "CONTROL";
+        if (address == REG_IRQ_ENABLE)
+            return "IRQ_ENABLE";
+        return $sformatf("CHANNEL_CONFIG[%0d]", (address - REG_CONFIG) / 4);
+    endfunction
+
+    function automatic logic [31:0] model_register(logic [11:0] address);
+        if (address == REG_CONTROL)
+            return numerology;
+        if (address == REG_IRQ_ENABLE)
+            return irq_enable;
+        return config_value((address - REG_CONFIG) / 4);
+    endfunction
+
+    function automatic void model_write(logic [11:0] address, logic [31:0] value);
+        if (address == REG_CONTROL)
+            numerology = value[1:0];
+        else if (address == REG_IRQ_ENABLE)
+            irq_enable = value[3:0];
+        else
+            write_config((address - REG_CONFIG) / 4, value);
+    endfunction
+
+    // Refused with no effect, or served with its effect
+    task automatic judge_write(logic [11:0] address, logic [31:0] value, string place);
+        longint unsigned start;
+        logic [31:0]     rdata;
+
+        start = cycle;
+        while (!write_done && cycle < start + 20000)
+            @(posedge clk);
+        if (!write_done) begin
+            fail($sformatf("%s: write never completed", place));
+            finish_run();
+        end
+        if (write_aborted)
+            fail($sformatf("%s: write abandoned", place));
+        if (write_slverr && write_rdata != 0)
+            fail($sformatf("%s: refused with prdata %h", place, write_rdata));
+        if (!write_slverr)
+            model_write(address, value);
+
+        wait_core_ready();
+        apb_read(address, rdata);
+        if (rdata != model_register(address))
+            fail($sformatf("%s: pslverr %0d, then reads %h, expected %h", place, write_slverr, rdata,
+                           model_register(address)));
+    endtask
+
+    // A minimum rst_n pulse placed so that the write's setup phase begins in clk cycle
+    // 'offset' after the release, counted as the cycle counter counts
+    task automatic write_after_release(int target, int offset, output bit refused);
+        logic [11:0]     address;
+        logic [31:0]     value;
+        real             phase;
+        real             now;
+        longint          period_ps;
+        longint          launch_ps;
+        longint          edge_ps;
+        int              edges;
+        longint unsigned release_cycle;
+        string           place;
+
+        pick_access(target, address, value);
+        phase     = 0.05 + real'(random32() % 900) / 1000.0;
+        period_ps = longint'(clk_period * 1000.0);
+
+        // The time is copied before the arithmetic because Verilator 5.046 gives $realtime
+        // inside an expression in whole ns. The master raises psel at the second pclk
+        // edge from here.
+        @(posedge pclk);
+        now        = $realtime;
+        launch_ps  = longint'(now * 1000.0) + 20000;
+        write_done = 0;
+        fork
+            begin
+                @(posedge pclk);
+                @(negedge pclk);
+                start_write(address, value);
+            end
+        join_none
+
+        // clk edges before the launch edge, this one included
+        @(posedge clk);
+        now     = $realtime;
+        edge_ps = longint'(now * 1000.0);
+        edges   = int'((launch_ps - edge_ps + period_ps - 1) / period_ps);
+
+        repeat (edges - 1 - offset - 4)
+            @(posedge clk);
+        #(phase * clk_period);
+        pulse_resets(1, 0, 4, 0);
+        #0.01;
+        after_core_reset();
+        @(posedge rst_n);
+        release_cycle = cycle;
+
+        while (!write_done)
+            @(posedge clk);
+        place = $sformatf("%s write of %h starting %0d clk cycles after the rst_n release at cycle %0d",
+                          register_name(address), value, apb.started_cycle - release_cycle, release_cycle);
+        if (apb.started_cycle - release_cycle != offset)
+            fail($sformatf("%s: aimed at %0d cycles", place, offset));
+        judge_write(address, value, place);
+        refused = write_slverr;
+    endtask
+
+    // A minimum rst_n pulse at a random pclk alignment, then a write whose setup phase is
+    // sampled at pclk edge 'edge_number' after the release
+    task automatic write_at_pclk_edge(int target, int edge_number);
+        logic [11:0] address;
+        logic [31:0] value;
+        real         phase;
+        string       place;
+
+        pick_access(target, address, value);
+        phase = 0.05 + real'(random32() % 900) / 1000.0;
+
+        @(posedge pclk);
+        #(real'(random32() % 10000) / 1000.0);
+        @(posedge clk);
+        #(phase * clk_period);
+        pulse_resets(1, 0, 4, 0);
+        #0.01;
+        after_core_reset();
+        @(posedge rst_n);
+
+        repeat (edge_number - 2)
+            @(posedge pclk);
+        @(negedge pclk);
+        start_write(address, value);
+        while (!write_done)
+            @(posedge clk);
+
+        place = $sformatf("%s write of %h with its setup phase sampled at pclk edge %0d after the rst_n release",
+                          register_name(address), value, edge_number);
+        if (write_slverr)
+            fail($sformatf("%s: refused", place));
+        judge_write(address, value, place);
+    endtask
+
+    // Eleven clk periods fall 1 ps short of a pclk period, so the pclk edges slide across
+    // the clk period during the run, and the random waits between pulses spread them
+    task automatic access_after_core_reset();
+        string names [3] = '{"CONTROL", "IRQ_ENABLE", "CHANNEL_CONFIG"};
+        string outcomes;
+        bit    refused;
+
+        set_peers_steady();
+        for (int target = 0; target < 3; target++) begin
+            outcomes = "";
+            for (int offset = 0; offset <= 12; offset++) begin
+                write_after_release(target, offset, refused);
+                outcomes = {outcomes, refused ? "R" : "S"};
+                wait_cycles(random_range(0, 2500));
+            end
+            $display("ACCESS %s written 0 to 12 clk cycles after the rst_n release: %s (R refused, S served)",
+                     names[target], outcomes);
+        end
+
+        // later writes are served
+        for (int n = 0; n < 12; n++) begin
+            write_at_pclk_edge(n % 3, SERVED_EDGE);
+            wait_cycles(random_range(0, 2500));
+        end
+    endtask
+
+    task automatic test_reset_access();
+        access_after_core_reset();
+        check_working(1, 1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1964,6 +2171,7 @@ module ulmac_tb;
             "reset_core":   test_reset_core();
             "reset_apb":    test_reset_apb();
             "reset_both":   test_reset_both();
+            "reset_access": test_reset_access();
             "fill_count":   test_fill_count();
             "offsets":      test_offsets();
             "ring_full":    test_ring_full();
