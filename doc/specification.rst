@@ -1556,7 +1556,11 @@ The testbench runs are listed below.
    * - ``reset_core``
      - ``rst_n`` in mid-traffic with reads and cipher packets outstanding,
        with tracker entries waiting behind closed gates, at the minimum length
-       and at each phase of a crossing transfer
+       and at each phase of a crossing transfer; writes of CONTROL,
+       IRQ_ENABLE and CHANNEL_CONFIG starting 0 to 12 ``clk`` cycles after a
+       minimum-length ``rst_n``, each read back against its ``apb_pslverr``,
+       and writes from the 9th ``pclk`` edge after the release, which must
+       be served
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic and during APB accesses
    * - ``reset_both``
