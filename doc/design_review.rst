@@ -188,8 +188,10 @@ specification. They are listed below in the same form.
 Findings after RTL freeze
 =========================
 
-Sign-off's timing report on a routed layout gave one further case, which
-changed the RTL after its freeze. It is listed below in the same form.
+Two further cases changed the RTL after its freeze: one from sign-off's
+timing report on a routed layout, and one from a simulation of an APB write
+just after a minimum-length core reset. They are listed below in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +221,21 @@ changed the RTL after its freeze. It is listed below in the same form.
        run release-1.0 (route-7's): none of the six worst failing paths
        before the repair stage starts at the read pointer or at
        ``encoder_ready``, and setup passes at +1.8 ps after it
+   * - DR-18
+     - ``rst_n`` low for 4 ``clk`` cycles, and an APB write of CONTROL = 3
+       whose setup phase starts 6 cycles after the release. The ``pclk``
+       side still holds the old ``core_up_sync`` = 1 and raises the
+       request, the ``clk`` side leaves its wait state as soon as the
+       request is seen low, takes the request and carries it out, and the
+       ``pclk`` side then sees the reset and ends the write with
+       ``apb_pslverr`` = 1. A later read returns 3. Writes starting 0 to 7
+       cycles after the release do the same, for IRQ_ENABLE and
+       CHANNEL_CONFIG too.
+     - high
+     - The ``clk`` side takes no request until its start-up count has
+       ended, 41 edges after its reset synchronizer releases. By then the
+       ``pclk`` side has seen the reset and dropped any request that it
+       raised on the old state, so an access is refused with no effect or
+       served, never both.
+     - run ``reset_core`` (writes 0 to 12 cycles after the release, each
+       read back); the layout of the release that carries the fix
