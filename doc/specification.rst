@@ -1341,14 +1341,10 @@ estimate because the macro views are typical-only. Sign-off takes the cells
 at the workload's activity and every SRAM at the 3.09 mW that the macro
 views give it on the workload, plus the locked macro power: 0.91 mW for
 each 256x128, which brings it to 4 mW, and nothing for the 256x64 and the
-32x46, which the views already put above their figures below. The
-sign-off command takes only a macro power above zero, so its ir group
-does not run on these figures. Until it does, the project's own check
-(``make check-ir``) judges the drop against 2% with the 256x128 at 4 mW,
-the 256x64 and 32x46 at the 3.09 mW of their views, and every cell at
-OpenSTA's default activity, about five times the workload's cell power.
-The same analysis without a verdict (``make ir-diagnostic``) ranks grid
-trials.
+32x46, which the views already put above their figures below. Sign-off's
+ir group judges the drop against 2% on each rail.
+A report without a verdict (``make ir-diagnostic``) ranks grid trials, with
+the SRAMs at the same powers and every cell at OpenSTA's default activity.
 
 .. list-table::
    :header-rows: 1

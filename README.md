@@ -185,12 +185,6 @@ measure; the whole run judges that goal.
 - The three corner SPEF files of the views hold the same values, because
   the kit has one set of extraction rules, and the handed-over SDC files
   read the sign-off tool's port-budget helper (`/opt/signoff/sdc.tcl`).
-- The correlation check compares the post-tree slack with the final
-  slack after the repair stage's swaps: 19.23 ps apart on the layout of
-  runs `eco-8` and `release-1.1` (10.7 ps on release 1.0's layout). Before the swaps,
-  extraction read -44.5 ps there, 69.0 ps below the post-tree estimate,
-  and no stage margin covers that loss (specification, section Stage
-  margins; runs `corr-1`, `eco-8`).
 - Mutant 97 (channel 29's pop against a head read of the same channel in
   one cycle, in the descriptor rings) survives every bench run, because no
   input sequence reaches it. The scheduler pops a channel no earlier than
@@ -267,20 +261,15 @@ measure; the whole run judges that goal.
   Liberty gives every macro, 3.09 mW on the workload whatever its size
   (run `ir-1`). With the earlier limits (4, 2 and 1 mW) its analysis drew
   7.1, 5.1 and 4.1 mW per 256x128, 256x64 and 32x46 SRAM, above the
-  specification's macro powers (section Power grid). The limits now give
-  0.91, 0 and 0 mW, so the analysis draws 4.0, 3.09 and 3.09 mW, each at
-  least the specified power; route-5's figures above predate that change.
+  specification's macro powers (section Power grid). The limits now add
+  0.91 mW to each 256x128 and nothing to the others, so the analysis draws
+  4.0, 3.09 and 3.09 mW, each at least the specified power; route-5's
+  figures above predate that change.
 - The worst IR node on both rails of route-5 is the token store's 32x46
   SRAM, 13 mV above the cells around it. Its 6 um width meets one M5
   strap of each rail, and that strap reaches M6 through two vias. The
   flow now gives it M5 straps of its own (run `grt-11`), and it is still
   the worst node on VSS there.
-- The own IR check (`make check-ir`), which stands in for sign-off's ir
-  group, takes every cell at OpenSTA's default activity: 98 mW in cells on
-  route-6 against 18.4 mW on the sign-off workload (run `signoff-3`), so
-  it reads the drop high. Up to release 1.0 it looked for a pass line
-  that its script never prints, so it could fail only (found in run
-  `pdn-2`, fixed after the release).
 - The shift-mode hold session of release 1.0 routes the block globally
   again after the last setup repair, so the detailed router follows a
   route that no setup repair judged, and its 8 hold buffers get no setup
