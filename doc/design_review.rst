@@ -238,4 +238,4 @@ form.
        raised on the old state, so an access is refused with no effect or
        served, never both.
      - run ``reset_core`` (writes 0 to 12 cycles after the release, each
-       read back); the layout of the release that carries the fix
+       read back); layout of run crossing-1

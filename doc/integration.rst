@@ -43,6 +43,14 @@ figures to 0.1 ps. The database hashes differ from eco-8's (the cause was
 not traced), so the hash quoted below is eco-8's and the views of
 release 1.1 carry their own in their README.
 
+Run crossing-1 is the first layout of the RTL with the APB crossing's
+start-up wait (design review DR-18), and the one that ``make`` now builds.
+Its new synthesis moved the outline to 285.552 x 205.200 um and the
+placement, and it misses setup by 54.3 ps and hold by 41.9 ps (the
+README's target table lists each miss). Run views-7 wrote the views from
+it, and they give its outline, pin positions and timing. The figures below
+are eco-8's unless a row names run crossing-1.
+
 The die is 282.528 x 203.040 um (57,364 um2), and the core sits 2.16 um
 inside it on every side. Signals are routed on M2 to M7, and M8 and M9 carry
 the power straps.
@@ -731,16 +739,9 @@ specified power.
 Static drop
 -----------
 
-Sign-off's ir group, which judges the drop with the cells at the bench
-workload's activity, stops before any analysis, because the command takes
-only a macro power above zero and the limits give 0 mW to the 256x64 and
-32x46 SRAMs. The pending list keeps it as a tool item. It stopped in the
-same way on the layout of run eco-8 and on that of run closure-2, where run
-signoff-10 tried it again with signoff 1.6d. The own check (``make
-check-ir``) stands in for it. It takes the SRAMs at the powers above and
-every cell at OpenSTA's default activity, 158 mW in all, which is well above
-the workload's power, so it reads the drop high. Its result on the layout of
-run eco-8 is listed below.
+Sign-off's ir group judges the drop with the cells at the bench workload's
+activity (67.35 mW in all on the layout of run crossing-1, 49.48 mW of it
+in the SRAMs). Its result on that layout is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -749,15 +750,15 @@ run eco-8 is listed below.
    * - Rail
      - Drop
      - Limit
-     - Worst node
+     - Analysis
    * - ``VDD``
-     - 1.71% (12.0 mV)
+     - 0.83% (5.81 mV)
      - 2%
-     - token store's 32x46 SRAM (19.2, 195.1 um)
+     - sign-off ir group, run crossing-1
    * - ``VSS``
-     - 1.76% (12.3 mV)
+     - 0.86% (5.99 mV)
      - 2%
-     - token store's 32x46 SRAM (19.2, 195.1 um)
+     - sign-off ir group, run crossing-1
 
 The grid of run pdn-2 has M8 and M9 pairs every 5.44 um and gives the
 token store's SRAM M5, M6 and M7 straps of its own. The drop is measured

@@ -2383,3 +2383,33 @@ between global route and extraction (-0.1 ps before the repair stage).
 The margins stay at 40, 25, 10 ps and 10 ps, since no run has tried wider
 ones, and the next block takes them with these measured losses, not as
 values that cover them.
+
+Run crossing-1 lays out the RTL with the APB crossing's start-up wait on
+the same flow. Its worst setup slack at SS at each stage is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage and parasitics
+     - Worst slack
+     - Loss to extraction
+   * - placement, placement estimate
+     - +18.1 ps
+     - 72.2 ps
+   * - after the tree, placement estimate
+     - -5.0 ps
+     - 49.1 ps
+   * - global route, global-route estimate
+     - -51.1 ps
+     - 3.0 ps
+   * - routed, extracted, before the repair stage
+     - -54.1 ps
+     - 
+   * - final, extracted, after 662 threshold swaps
+     - -54.3 ps
+     - 
+
+The loss arises between the tree and global route, on the synchronized
+core reset's paths to the clock-gate enables, and the 25 ps allowed
+between the post-tree and routed slack is missed by 24.1 ps.

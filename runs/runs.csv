@@ -89,3 +89,5 @@ views-5,b12be9e,"make views-only and make views-compare on eco-8's final layout"
 clock-5,8b4a8e0,"trial: tree-stage split of leaf nets straddling a gap over 25 um, tree and global route on the placement of the run started 09:27 UTC 2026-12-29, 4 threads",8.5,0.0,10.0,0,n/a,n/a,n/a,"44 leaves split; global-route estimate: skew 97.6 ps at SS (107.6 without), insertion 383.4 (390.3), 152 tree pins over 60 ps at TT (169), 8 register pins (10); new worst pin 212.0 ps at TT on the third bank write gate output net; 794 hold buffers at global route (247); not taken"
 release-1.1,8b4a8e0,"clean checkout: make signoff (4 threads a stage, 12 for detailed routing)",5.3,0.0,0.5,0,0,n/a,101548,"5 h 46 min 52 s, peak 45.07 GB; every figure equals closure-2 (to the route) and eco-8 (repair stage); DRT clean at iteration 8 (3 h 31 min); SIGNOFF OPEN 26 passed: clocks (8 register pins over 60 ps at TT), ir and power (tool error on 0 mW macro powers); own clock check fails (skew 107.6 SS, insertion 360.1 SS); own IR 1.71% / 1.76%, correlation, scan, reset, cells, utilization pass"
 views-6,8b4a8e0,"make views-only and make views-compare on release-1.1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 2.3 ps of the block at six ports, views-5's figures to 0.1 ps"
+crossing-1,36a26c8,"clean checkout: make final (4 threads a stage, 12 for detailed routing), then make signoff at 0f27a4b with every stage kept",-54.3,-729.1,-41.9,0,0,n/a,102630,"RTL with the APB crossing's start-up wait; 4 h 50 min 47 s to GDS, peak 47.15 GB; die 58,595 um2 (outline recomputed from 94,323 synthesized cells); after the tree -5.0 ps, global route -51.1 ps TNS -4,249 ps; DRT 2 markers after iteration 10 (sign-off routing passes); repair stage -54.1 to -54.3 ps (662 swaps) on reset paths to clock-gate enables; SIGNOFF FAIL 24 passed: slack, electrical (slew at place19833's net), goals (die area), record; clocks open; power 67.35 mW, ir 0.83% / 0.86%; own clock check and correlation (49.09 ps) fail"
+views-7,0f27a4b,"make views-only and make views-compare on crossing-1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 3.8 ps of the block at six ports (worst encoder_valid clock-to-output at FF, 461.2 ps in the model against 465.0 ps in the block)"
