@@ -133,7 +133,7 @@ the clock), and the ir group 0.83% (5.81 mV) on VDD and 0.86% (5.99 mV)
 on VSS against 2%, the first analysis of the ir group since the limits'
 0 mW macro powers. The record group failed on the moved figures, and
 ``signoff run --only slack,power,routing,goals,placement --record``
-renewed ``runs/signoff.csv`` from this layout.
+renewed ``runs/signoff.csv`` from this layout (8 figures written).
 
 Own checks
 ==========
