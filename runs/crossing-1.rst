@@ -11,7 +11,7 @@ macro powers the ir and power groups can read. A fresh clone at commit
 s, 47.15 GB at the peak (GNU time's maximum resident set, in detailed
 routing), 4 threads a stage and 12 for detailed routing. The checkout was
 then moved to commit 0f27a4b, whose changes lie in the testbench, the
-documents, the own checks and the limits' macro powers, and ``make signoff
+documents and the own checks, and ``make signoff
 JOBS=12`` found every stage's inputs unchanged by content, kept each
 stage and ran sign-off and the own checks (27 min 43 s).
 

@@ -30,9 +30,11 @@ The block is **not signed off**. The latest layout is that of run
 `crossing-1` (`runs/crossing-1.rst`): a clean checkout at commit 36a26c8
 ran `make final` from synthesis (4 h 51 min, 4 threads a stage and 12 for
 detailed routing), and `make signoff` at commit 0f27a4b, whose changes
-since lie in the testbench, documents, own checks and limits, kept every
+since lie in the testbench, documents and own checks, kept every
 stage by the content of its inputs and ran sign-off and the own checks.
-Sign-off ends `SIGNOFF FAIL` with 24 groups passing. It is the first
+Sign-off ends `SIGNOFF FAIL` with 24 groups passing; its record group
+failed on the moved figures, and `runs/signoff.csv` now holds this run's
+(`--record`). It is the first
 layout with the APB crossing's start-up wait (design review DR-18), which
 mends a write that ended with `apb_pslverr` = 1 after a short core reset
 and still took effect, and the first on which sign-off's ir and power
