@@ -49,6 +49,11 @@ export SYNTH_HIER_SEPARATOR = .
 
 # The outline, macros, pins, taps and grid come from the floorplan scripts;
 # the outline script sets DIE_AREA and CORE_AREA before the rows are made.
+# The outline was frozen with the RTL (the limits' die-area goal, 57,364.5
+# um2), so it is given here and the script keeps it: recomputed from the
+# mended RTL's synthesized area, it grew by one 8-row step (run crossing-1).
+export DIE_AREA  = 0 0 282.528 203.040
+export CORE_AREA = 2.16 2.16 280.368 200.880
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/scripts/pre_floorplan.tcl
 export FLOW_FLOORPLAN_TCL   = $(FLOORPLAN_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_SCRIPTS)/macros.tcl
