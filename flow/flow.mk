@@ -155,7 +155,7 @@ grt: cts
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/grt.sha256 $(FLOW_RESULTS)/5_1_grt.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROUTE_INPUTS) \
 	    $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/test_mode_hold.tcl \
-	    $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_ROOT)/flow/constraints/ulmac_shift.sdc -- \
+	    $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/shift_view.tcl $(FLOW_ROOT)/flow/constraints/ulmac_shift.sdc -- \
 	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-grt
 	@grep -E "GRT-0096|GRT-0303|overflow" $(FLOW_LOGS)/5_1_grt.log | tail -3
 	@grep "^shift_hold: " $(FLOW_LOGS)/5_1_shift_hold.log
@@ -209,7 +209,7 @@ eco: route
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/eco.sha256 $(FLOW_RESULTS)/6_1_fill.odb "$(FLOW_ECO_STAMP)" \
 	    $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROUTE_INPUTS) \
 	    $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/scan/gate_outputs.tcl $(FLOW_ECO_BALANCE) $(FLOW_SCRIPTS)/clock_trim.tcl \
-	    $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_extract.tcl -- \
+	    $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/shift_view.tcl -- \
 	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-eco
 
 # The ECO's detailed route sweeps the whole die in its first iterations and

@@ -363,6 +363,9 @@ if {$::eco_step eq "repair"} {
         read_spef -corner $corner $::eco_dir/eco_before.spef
     }
     read_sdc $sdc
+    if {$mode eq "shift"} {
+        source [file join [file dirname [file normalize [info script]]] shift_view.tcl]
+    }
     eco_parasitics $block $::eco_dir/eco_before.spef
     eco_report $mode start
 
@@ -669,6 +672,9 @@ if {$::eco_step eq "targeted"} {
     set ::clock_tree_built 1
     eco_parasitics $block $::eco_dir/eco_before.spef
     read_sdc $sdc
+    if {$mode eq "shift"} {
+        source [file join [file dirname [file normalize [info script]]] shift_view.tcl]
+    }
     eco_parasitics $block $::eco_dir/eco_before.spef
     eco_report $mode start
     eco_unrouted {

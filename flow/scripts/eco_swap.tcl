@@ -140,6 +140,10 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::eco_shift_sdc : $::env(ECO_FUNC_SDC)}]
+# Registers behind clock gates are timed only with scan_en released
+if {$mode eq "shift"} {
+    source [file join [file dirname [file normalize [info script]]] shift_view.tcl]
+}
 # A load that the constraints set after the parasitics is timed only once
 # they are read again
 foreach corner {slow fast} {

@@ -15,6 +15,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_1_grt.odb 5_1_grt_shift.sdc
+# Registers behind clock gates are timed only with scan_en released
+source $::env(FLOW_ROOT)/flow/scripts/shift_view.tcl
 
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
     set_dont_use $::env(DONT_USE_CELLS)
