@@ -72,7 +72,7 @@ Closed:
 Open on the layout of run `crossing-1` (each item is a row of `signoff/pending`):
 - setup at SS, -54.3 ps on the core reset's paths to the clock-gate enables, launched from a late leaf, and hold at FF, -3.3 ps (functional) and -41.9 ps (shift, on the APB scan links, where the repair stage's own view read +10.0 ps) (`ulmac:slack`)
 - slew over 320 ps at up to 81 pins, all on one placement buffer's net (`ulmac:electrical`)
-- die area 58,595 um2 against the 57,364.5 um2 of the RTL freeze: the floorplan script sizes the outline from each synthesis, and the frozen outline is not set in the flow configuration (`ulmac:goals:die_area_um2`)
+- die area 58,595 um2 against the 57,364.5 um2 of the RTL freeze: the floorplan script sized the outline from each synthesis. The frozen outline is now given in `flow/config.mk` (commit d82b9be), which no full layout has yet been run with; the pending row went with it, since the no-layout function run rejects a row under which nothing fails there
 - clock-pin slew at TT (13 register pins, worst 124.3 ps) and port skew at SS (4 port registers up to 48.3 ps from the mean) (`ulmac:clocks`)
 - clock tree in the own check: skew 127.8 ps and insertion 379.1 ps at SS against 80 and 350 ps (`clock_tree`; attempts clock-1 to clock-3, trials clock-4 and clock-5)
 - post-tree setup WNS 49.1 ps from the routed WNS before the repair stage, against 25 ps (`correlation`)
@@ -159,15 +159,22 @@ measure; the whole run judges that goal.
 
 ## Known weaknesses
 
-- The repair stage's view of the shift mode read hold at +10.0 ps at FF on
-  run crossing-1, where sign-off reads -41.9 ps on the APB scan links into
-  `core_up`; the difference is not traced.
+- Up to run crossing-1 the flow's shift-mode sessions (the hold repair at
+  global route and the repair stage's shift view) read the shift
+  constraints with `scan_en` held at 1, and OpenSTA passes no clock edge
+  through a clock gate whose SE is held at 1: every register behind a gate
+  was untimed there, so the repair stage read +10.0 ps of shift-mode hold
+  at FF where sign-off reads -41.9 ps. `flow/scripts/shift_view.tcl`
+  (commit ff0062b) releases `scan_en` in those sessions and holds the scan
+  flops' SE pins instead; on crossing-1's layout the view then reads
+  -41.93 ps, sign-off's figure. No full layout has yet been run with it.
 - The repair stage's launch-clock move for hold paths with no cell left to
   slow delays a whole leaf by one threshold step of its clock buffer (15
   buffers on run crossing-1). It is checked by the stage's setup and hold
   timing and by sign-off, and it is no timing exception.
-- The floorplan script sizes the outline from the synthesized area at each
-  run, so an RTL change after the freeze moves it (run crossing-1).
+- The floorplan script sized the outline from the synthesized area at each
+  run, so the RTL change after the freeze moved it (run crossing-1); the
+  configuration gives the frozen outline since commit d82b9be.
 - The set-up's hold-buffer list is read by no tool: ORFS's hold repair
   picks from every usable buffer.
 - Five buffers from the placement repair (`place17878`, `place18934`,
