@@ -8,8 +8,11 @@ source $::env(FLOW_ROOT)/flow/scripts/connect_supplies.tcl
 
 # The core reset synchronizer, held at the centre through global placement
 # (pre_global_place.tcl), is free again for legalization and resizing
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-    }
+# (the macros stay FIRM)
+if {![info exists ::pre_global_place_held]} {
+    utl::error FLW 923 "post_global_place: pre_global_place.tcl did not run, no held cells to release"
 }
+foreach inst $::pre_global_place_held {
+    $inst setPlacementStatus PLACED
+}
+puts "post_global_place: [llength $::pre_global_place_held] held cells released"
