@@ -68,7 +68,6 @@ export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 
 # place_repair.tcl repairs setup to the set-up's placement margin
 export PLACE_DENSITY         = 0.62
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/post_global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/connect_supplies.tcl

@@ -100,7 +100,7 @@ floorplan: synth
 global_place: floorplan
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/global_place.sha256 $(FLOW_RESULTS)/3_3_place_gp.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_COMMON_INPUTS) \
-	    $(FLOW_SCRIPTS)/connect_supplies.tcl $(FLOW_SCRIPTS)/pre_global_place.tcl $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/scan/stitch.tcl $(FLOW_SCRIPTS)/scan/gate_outputs.tcl $(wildcard $(FLOW_SCRIPTS)/floorplan/pins.tcl) -- \
+	    $(FLOW_SCRIPTS)/connect_supplies.tcl $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/scan/stitch.tcl $(FLOW_SCRIPTS)/scan/gate_outputs.tcl $(wildcard $(FLOW_SCRIPTS)/floorplan/pins.tcl) -- \
 	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-global-place
 
 .PHONY: place
