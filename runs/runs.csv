@@ -91,3 +91,5 @@ release-1.1,8b4a8e0,"clean checkout: make signoff (4 threads a stage, 12 for det
 views-6,8b4a8e0,"make views-only and make views-compare on release-1.1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 2.3 ps of the block at six ports, views-5's figures to 0.1 ps"
 crossing-1,36a26c8,"clean checkout: make final (4 threads a stage, 12 for detailed routing), then make signoff at 0f27a4b with every stage kept",-54.3,-729.1,-41.9,0,0,n/a,102630,"RTL with the APB crossing's start-up wait; 4 h 50 min 47 s to GDS, peak 47.15 GB; die 58,595 um2 (outline recomputed from 94,323 synthesized cells); after the tree -5.0 ps, global route -51.1 ps TNS -4,249 ps; DRT 2 markers after iteration 10 (sign-off routing passes); repair stage -54.1 to -54.3 ps (662 swaps) on reset paths to clock-gate enables; SIGNOFF FAIL 24 passed: slack, electrical (slew at place19833's net), goals (die area), record; clocks open; power 67.35 mW, ir 0.83% / 0.86%; own clock check and correlation (49.09 ps) fail"
 views-7,0f27a4b,"make views-only and make views-compare on crossing-1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 3.8 ps of the block at six ports (worst encoder_valid clock-to-output at FF, 461.2 ps in the model against 465.0 ps in the block)"
+crossing-2,cf863e6,"clean clone: make final to detailed routing (4 threads a stage, 12 for detailed routing); repair stage, GDS and sign-off by hand at db442b6 (same flow files) after a second global-route run",0.2,0.0,-1.0,0,0,n/a,101518,"frozen outline (57,364.5 um2) and the shift-mode view; after the tree +24.0 / +3.2 ps, global route +10.1 ps, shift hold at global route -24.0 to +10.0 ps (802 buffers); detailed route 3 h 8 min, 0 markers after iteration 8, peak 45.3 GB; repair stage -16.7 to +0.2 ps setup, -4.9 to -1.0 ps hold; hold -1.0 ps at FF on two staging-ring SRAM inputs; slew 83-87 pins on place13990 net; own clock check skew 84.8 ps at SS, insertion 340.6 ps; correlation 40.75 ps"
+crossing-2b,50662c9,"clean clone: make final, stopped in global route",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"frozen outline with the core reset synchronizer held at the core centre through global placement: placement +31.9 ps, after the tree +24.6 / +6.3 ps against crossing-2 +24.0 / +3.2 ps; no gain, withdrawn at db442b6"
