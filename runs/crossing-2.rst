@@ -134,7 +134,11 @@ against 2%, and the power group 67.22 mW on the bench workload. The
 record group failed on the moved figures (areas, slack, wire length,
 excepted endpoints), and ``signoff run --only
 slack,power,routing,goals,placement --record`` renewed
-``runs/signoff.csv`` from this layout.
+``runs/signoff.csv`` from this layout (8 figures written). That
+partial run does not measure ``excepted_endpoints``, which the record
+group read as 164 against the recorded 168 (2.4% against its 2%
+tolerance), so the record group would still fail on that one figure; the
+groups' own goal errors in that run come from leaving the bench out.
 
 Own checks
 ==========

@@ -44,7 +44,9 @@ out in the run record.
 Sign-off ends `SIGNOFF FAIL` with 25 groups passing, slack, clocks and
 electrical open (their misses are rows of `signoff/pending`) and the
 record group failed on the moved figures; `runs/signoff.csv` was then
-renewed from this layout (`--record`). Goals now pass, the die area among
+renewed from this layout (`--record`), except the excepted-endpoint
+count (164 against the recorded 168), which that partial run does not
+measure. Goals now pass, the die area among
 them.
 
 Against run crossing-1 (commit 36a26c8), setup now passes at every corner
