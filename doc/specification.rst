@@ -233,7 +233,8 @@ cycles of each clock are listed below.
      - 4 (3.64 ns)
      - none
      - The crossing handshake restores itself. An APB access that meets a
-       short core reset is refused with no effect, and one that starts more
+       short core reset is refused with no effect or, where the ``clk``
+       side carried it out before the reset, served. One that starts more
        than 8 ``pclk`` cycles after the release is served.
    * - ``presetn``
      - none
