@@ -69,6 +69,9 @@ export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 # place_repair.tcl repairs setup to the set-up's placement margin
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/post_global_place.tcl
+# fanout_limit.tcl gives the placement's repair_design a fanout limit
+export PRE_RESIZE_TCL        = $(FLOW_ROOT)/flow/scripts/fanout_limit.tcl
+export FLOW_MAX_FANOUT       = 64
 export POST_RESIZE_TCL       = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/connect_supplies.tcl
 

@@ -37,6 +37,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 
+# Hold margin in ps on the SRAM inputs, on top of the flow's hold margin,
+# for the repair after the tree and at global route (sram_hold_margin.tcl)
+export FLOW_SRAM_HOLD_MARGIN = 20
+
 # Repair after the tree and at global route works on the worst tenth of the
 # failing endpoints. On all of them, the tree's repair ran past 15 minutes
 # with the worst slack unchanged.

@@ -107,7 +107,7 @@ global_place: floorplan
 place: global_place
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/place.sha256 $(FLOW_RESULTS)/3_place.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_COMMON_INPUTS) \
-	    $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl -- \
+	    $(FLOW_SCRIPTS)/fanout_limit.tcl $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/connect_supplies.tcl -- \
 	    $(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-run-place
 
 # ORFS steps of each stage, started only by the stage targets above
@@ -147,7 +147,7 @@ ORFS_ROUTE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 cts: place
 	@$(FLOW_STAGE_RUN) $(FLOW_STATE)/cts.sha256 $(FLOW_RESULTS)/4_cts.odb "$(FLOW_TOOLS) $(FLOW_DONT_USE)" \
 	    $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROUTE_INPUTS) \
-	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/test_clock_balance.tcl $(FLOW_SCRIPTS)/test_mode_hold.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
+	    $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/sram_hold_margin.tcl $(FLOW_SCRIPTS)/clock_trim.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/test_clock_balance.tcl $(FLOW_SCRIPTS)/test_mode_hold.tcl $(FLOW_SCRIPTS)/scan/restitch.tcl -- \
 	    $(ORFS_ROUTE) do-4_1_cts do-4_cts
 
 .PHONY: grt

@@ -334,6 +334,7 @@ detailed_placement
 # read again once the tree exists
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_ROOT)/flow/scripts/sram_hold_margin.tcl
 log_cmd estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
