@@ -39,7 +39,7 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/pre_cts.tcl
 
 # Hold margin in ps on the SRAM inputs, on top of the flow's hold margin,
 # for the repair after the tree and at global route (sram_hold_margin.tcl)
-export FLOW_SRAM_HOLD_MARGIN = 20
+export FLOW_SRAM_HOLD_MARGIN = 10
 
 # Repair after the tree and at global route works on the worst tenth of the
 # failing endpoints. On all of them, the tree's repair ran past 15 minutes
