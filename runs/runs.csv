@@ -93,3 +93,6 @@ crossing-1,36a26c8,"clean checkout: make final (4 threads a stage, 12 for detail
 views-7,0f27a4b,"make views-only and make views-compare on crossing-1's final layout",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"every view written; Liberty models within 3.8 ps of the block at six ports (worst encoder_valid clock-to-output at FF, 461.2 ps in the model against 465.0 ps in the block)"
 crossing-2,cf863e6,"clean clone: make final to detailed routing (4 threads a stage, 12 for detailed routing); repair stage, GDS and sign-off by hand at db442b6 (same flow files) after a second global-route run",0.2,0.0,-1.0,0,0,n/a,101518,"frozen outline (57,364.5 um2) and the shift-mode view; after the tree +24.0 / +3.2 ps, global route +10.1 ps, shift hold at global route -24.0 to +10.0 ps (802 buffers); detailed route 3 h 8 min, 0 markers after iteration 8, peak 45.3 GB; repair stage -16.7 to +0.2 ps setup, -4.9 to -1.0 ps hold; hold -1.0 ps at FF on two staging-ring SRAM inputs; slew 83-87 pins on place13990 net; own clock check skew 84.8 ps at SS, insertion 340.6 ps; correlation 40.75 ps"
 crossing-2b,50662c9,"clean clone: make final, stopped in global route",n/a,n/a,n/a,n/a,n/a,n/a,n/a,"frozen outline with the core reset synchronizer held at the core centre through global placement: placement +31.9 ps, after the tree +24.6 / +6.3 ps against crossing-2 +24.0 / +3.2 ps; no gain, withdrawn at db442b6"
+crossing-3a,c2ad0a2,"fresh clone: make to global route (4 threads a stage), stopped at the end of global route",-105.1,n/a,n/a,0,n/a,n/a,n/a,"fanout limit 64 at placement (133 nets over, 296 buffers, setup +14.7 ps) and SRAM pins' hold uncertainty 20 ps over the clock's without their setup uncertainty; after the tree +16.7 / +7.1 ps with 7,529 hold buffers; global route 1,044,984 um; -105.1 ps at the end of global route on a chain of eight hold buffers into u_reorder_buffer.u_high.u_macro/wd_in[100]"
+crossing-3b,5613401,"copy of crossing-3a's placement on a branch without the SRAM margin: tree and global route",10.0,0.0,10.0,0,n/a,n/a,n/a,"after the tree +16.7 / +4.8 ps, 5,060 hold buffers; global route 1,011,316 um; stock setup repair +10.0 ps, then -35.1 ps after the test-control slew repair, -15.2 ps after the incremental route; one setup round on the routed nets (9 resizes) +10.0 ps; shift hold -44.7 to +10.0 ps (78 buffers); detailed routing cut off by the machine's stop"
+crossing-3c,6e2bd41,"crossing-3a's folder: placement from c2ad0a2, tree from 452cb50, global route from 6e2bd41 (the same inputs by content as 6e2bd41)",10.1,0.0,5.1,0,n/a,n/a,n/a,"SRAM pins' uncertainty 27 / 18 ps; after the tree +16.7 / +3.2 ps with 6,208 hold buffers; global route 1,049,536 um; stock setup repair +1.9 ps, -17.2 ps before the first setup round on the routed nets, +3.1 ps before the second; shift hold -45.1 to +10.0 ps (87 buffers); not routed (folder lost with the machine)"

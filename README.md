@@ -59,6 +59,19 @@ clock check reads 84.8 ps of skew at SS against 80, and the post-tree
 slack lies 40.75 ps from the routed slack. Each miss is a row of
 `signoff/pending` with its cause.
 
+The flow now mends crossing-2's hold and slew misses at the stages that
+make them (`runs/crossing-3.rst`): the placement's design repair keeps
+nets to 64 loads (`flow/scripts/fanout_limit.tcl`), the hold repair after
+the tree and at global route works to 10 ps more margin on the SRAM
+inputs (`flow/scripts/sram_hold_margin.tcl`), and the global-route stage
+repairs setup again after its own repairs and once they are routed
+(`flow/scripts/post_global_route.tcl`). Their layout has so far been
+run only to global route (trial crossing-3c: setup +10.1 ps, hold
++5.1 ps, no overflow); run `crossing-3`, the same flow from a clean
+checkout at commit 6e2bd41, is not yet routed or signed off, so the
+figures below and the rows of `signoff/pending` are still those of
+crossing-2.
+
 Release 1.1 is commit 8b4a8e0 (run `release-1.1`, `runs/release-1.1.rst`),
 built from the RTL before the mend of design review DR-18: setup +5.3 ps
 and hold +0.5 ps, with the clock-pin slew at TT and the own clock check
@@ -87,7 +100,8 @@ Open on the layout of run `crossing-2` (each item is a row of `signoff/pending`)
 - clock-pin slew at TT: 9 register clock pins over 60 ps, worst 84.6 ps (`ulmac:clocks`)
 - clock tree in the own check: skew 84.8 ps at SS against 80, and 9 register or macro clock pins over 60 ps at TT (`clock_tree`)
 - post-tree setup WNS 40.75 ps from the routed WNS before the repair stage, against 25 ps (`correlation`)
-- the layout is not rebuilt from the stage records by `make final` (see the run record); a clean run is the next step
+- the layout is not rebuilt from the stage records by `make final` (see the run record)
+- the mends of the hold and slew misses (fanout limit at placement, SRAM hold margin, setup rounds at global route) are laid out only to global route (trial crossing-3c); detailed routing, the repair stage, sign-off, the hand-off views and the sign-off record of that layout are still to come
 - the repair stage's routed modes (`FLOW_ECO=on` and `targeted`) have not finished on a full layout (runs `eco-3`, `eco-4`, `eco-8`)
 
 ## Targets and results
@@ -171,6 +185,16 @@ measure; the whole run judges that goal.
 `build/` is a working folder and is never committed.
 
 ## Known weaknesses
+
+- The SRAM hold margin is a clock uncertainty on the 13 macro clock pins
+  that the tree stage writes into the flow's stage constraints
+  (`4_cts.sdc` and those after it), so the flow's own reports from the
+  tree on read SRAM-input hold against 18 ps of uncertainty where sign-off
+  and the views read 8.
+- The fanout limit adds about 300 buffers at placement and left 900 more
+  hold buffers after the tree (5,060 against crossing-2's 4,163 without
+  the SRAM margin); the SRAM margin adds about 1,150 more (6,208).
+  Setup after placement fell from +17.8 to +14.7 ps.
 
 - Up to run crossing-1 the flow's shift-mode sessions (the hold repair at
   global route and the repair stage's shift view) read the shift
