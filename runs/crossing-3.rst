@@ -93,7 +93,7 @@ Stage figures
 
    * - Stage
      - crossing-2
-     - trial crossing-3c
+     - crossing-3 (trial crossing-3c where it differs)
    * - placement repair: fanout, setup
      - no limit; +17.8 ps
      - 133 nets over 64 loads, 296 buffers in 159 nets; +14.7 ps
@@ -106,3 +106,42 @@ Stage figures
    * - global route: wire, overflow
      - 983,919 um, 0
      - 1,049,536 um, 0 (1,011,316 um without the SRAM margin)
+   * - end of global route: setup, hold
+     - +10.1 ps, n/a
+     - +10.1 ps, +5.1 ps; shift hold -45.1 to +10.0 ps (87 buffers)
+   * - detailed route
+     - 3 h 8 min 31 s, 0 markers after iteration 8, peak 45.3 GB
+     - 3 h 9 min 9 s, 0 markers after iteration 8, peak 46.9 GB (GNU time)
+   * - repair stage (threshold swaps), extracted
+     - -16.7 to +0.2 ps setup, -4.9 to -1.0 ps hold at FF
+     - -22.6 ps (TNS -73.9 ps) to +2.4 ps setup with 34 swaps; hold +1.1 ps at FF, no failing endpoint; 10 pins over the stage's 313.6 ps slew bound, 4 left after 4 driver swaps
+
+Every stage of run crossing-3 repeated trial crossing-3c's figures up to
+the end of global route (same placement repair, 6,208 hold buffers,
+1,049,536 um, +10.1 / +5.1 ps), so the flow repeats with its pinned
+thread counts.
+
+Stage times of run crossing-3
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - set-up, synthesis, floorplan
+     - 3 s, 196 s, 162 s
+   * - global placement, placement
+     - 681 s, 569 s
+   * - clock tree
+     - 989 s
+   * - global route with the shift-mode hold session
+     - 4,082 s
+   * - detailed route and fill
+     - 11,375 s
+   * - repair stage (threshold swaps)
+     - 426 s
+   * - final report and GDS
+     - 408 s
+   * - hand-off views
+     - 434 s
