@@ -145,3 +145,50 @@ Stage times of run crossing-3
      - 408 s
    * - hand-off views
      - 434 s
+
+Sign-off of run crossing-3
+==========================
+
+``signoff run signoff/ulmac.toml -j 12 --record`` on the final layout
+renewed ``runs/signoff.csv`` (30 min); its verdict was ``SIGNOFF FAIL``
+only on the pending row for slack, under which nothing failed any more.
+With that row removed (commit ed8f11e), ``make signoff JOBS=12`` kept
+every stage by content and ended ``SIGNOFF OPEN``: 27 groups pass, the
+record among them, and clocks and electrical are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crossing-2
+     - crossing-3
+   * - setup at SS, hold at FF (both modes)
+     - +0.2 ps, -1.0 ps
+     - +2.4 ps, +1.1 ps
+   * - slew over 320 ps
+     - 83 / 84 / 87 pins at SS / TT / FF, worst 460.6 ps
+     - 3 / 0 / 0 pins, worst 357.5 ps at hold24705/A
+   * - clock-pin slew at TT (sign-off)
+     - 9 pins, worst 84.6 ps
+     - 7 pins, worst 135.16 ps
+   * - own clock check at SS: insertion, skew
+     - 340.6 ps, 84.8 ps
+     - 374.5 ps, 118.0 ps
+   * - post-tree against routed setup
+     - 40.75 ps apart
+     - 39.25 ps apart
+   * - wire, vias, power, IR
+     - 808,050 um, 1,112,715, 67.22 mW, 0.88%
+     - 863,607 um, 1,149,990, 67.59 mW, 0.84%
+
+The slew miss lies on net ``_003938_``: the scan flop
+``u_read_tracker.beat_data_q[123]`` (SDFHx1) drives the hold buffer
+``hold24705`` (BUFx2), placed 36.6 um away towards the reorder buffer's
+SRAMs, and the next flop's scan input. The clock misses lie on the
+staging ring's bank 2 write-gate branch
+(``u_staging_ring.g_bank[2].u_write_gate.u_icg_clone``, 166.3 ps of slew
+at its clock pin at TT in the own check); after the tree the own check
+read 341.5 ps of insertion and 73.4 ps of skew at SS, both within limits.
+The hand-off views were written by ``make`` from this layout, one session
+a corner (worst setup +2.5 ps in the slow session, hold +1.1 ps in the
+fast one).
