@@ -154,8 +154,9 @@ set db    [ord::get_db]
 
 # ---------------------------------------------------------------- threshold ladder
 # The set-up's usable list and SLVT cap decide what a cell may become.
-# Registers may move up between the flavours of the set-up's
-# instantiate-only list. Clock gates and the clock path never move.
+# Registers may move between the flavours of the set-up's
+# instantiate-only list: up on hold paths, and down where a register drives
+# a net over the slew limit. Clock gates and the clock path never move.
 source $::env(ECO_CELLS_TCL)
 set ::eco_usable [dict create]
 foreach name [concat $setup_usable $setup_instantiate_only] {
@@ -575,7 +576,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # ---------------------------------------------------------------- slew swaps
 # Extraction reads some long nets slower than the estimates that the
 # repairs worked on. The driver of each pin over the slew limit moves one
-# threshold down, which strengthens it on the same footprint. The limit is
+# threshold down, which strengthens it on the same footprint. A register
+# moves too: a scan flop has no stronger cell of its footprint, and the
+# repairs before routing may have hung a hold buffer far from it. The limit is
 # tightened by ECO_SLEW_MARGIN percent in this session only; the swap
 # extraction is the one that sign-off reads, so a small margin serves.
 proc eco_slew_pins {} {
@@ -602,7 +605,10 @@ proc eco_driver {block pin_name} {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set inst [$driver instance]
         if {$inst ne "NULL" && $inst ne ""} {
-            return [$block findInst [get_full_name $inst]]
+            # By the timer's own map: the database keeps the brackets of a
+            # register's name escaped, so a look-up by the timer's name
+            # misses every bit of a bus
+            return [sta::sta_to_db_inst $inst]
         }
     }
     return ""
@@ -626,7 +632,7 @@ for {set round 1} {$round <= 3} {incr round} {
             continue
         }
         set master [$db_inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
             continue
         }
         set name [$db_inst getName]
