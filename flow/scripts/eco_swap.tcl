@@ -576,7 +576,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # ---------------------------------------------------------------- slew swaps
 # Extraction reads some long nets slower than the estimates that the
 # repairs worked on. The driver of each pin over the slew limit moves one
-# threshold down, which strengthens it on the same footprint. A register
+# threshold down, which strengthens it on the same footprint. An output
+# port counts with the load that the constraints give it. A register
 # moves too: a scan flop has no stronger cell of its footprint, and the
 # repairs before routing may have hung a hold buffer far from it. The limit is
 # tightened by ECO_SLEW_MARGIN percent in this session only; the swap
@@ -595,10 +596,16 @@ proc eco_slew_pins {} {
 }
 proc eco_driver {block pin_name} {
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        return ""
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        # An output port: the net of its block terminal
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            return ""
+        }
+        set net [get_nets -quiet [[$bterm getNet] getName]]
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
         return ""
     }
