@@ -97,3 +97,4 @@ crossing-3a,c2ad0a2,"fresh clone: make to global route (4 threads a stage), stop
 crossing-3b,5613401,"copy of crossing-3a's placement on a branch without the SRAM margin: tree and global route",10.0,0.0,10.0,0,n/a,n/a,n/a,"after the tree +16.7 / +4.8 ps, 5,060 hold buffers; global route 1,011,316 um; stock setup repair +10.0 ps, then -35.1 ps after the test-control slew repair, -15.2 ps after the incremental route; one setup round on the routed nets (9 resizes) +10.0 ps; shift hold -44.7 to +10.0 ps (78 buffers); detailed routing cut off by the machine's stop"
 crossing-3c,6e2bd41,"crossing-3a's folder: placement from c2ad0a2, tree from 452cb50, global route from 6e2bd41 (the same inputs by content as 6e2bd41)",10.1,0.0,5.1,0,n/a,n/a,n/a,"SRAM pins' uncertainty 27 / 18 ps; after the tree +16.7 / +3.2 ps with 6,208 hold buffers; global route 1,049,536 um; stock setup repair +1.9 ps, -17.2 ps before the first setup round on the routed nets, +3.1 ps before the second; shift hold -45.1 to +10.0 ps (87 buffers); not routed (folder lost with the machine)"
 crossing-3,6e2bd41,"clean checkout: make (4 threads a stage, 12 for detailed routing) to the views; signoff --record, then make signoff JOBS=12 at ed8f11e with every stage kept",2.4,0.0,1.1,0,0,n/a,103894,"fanout limit, SRAM hold margin and setup rounds at global route; stages repeat trial crossing-3c to global route (+10.1 / +5.1 ps); detailed route 3 h 9 min, 0 markers after iteration 8, peak 46.9 GB; repair stage -22.6 to +2.4 ps (34 swaps), hold +1.1 ps; SIGNOFF OPEN 27 passed: clocks (7 pins over 60 ps at TT, worst 135.16 ps) and electrical (3 pins at SS, worst 357.5 ps on one scan flop's net) open; own clock check insertion 374.5 ps and skew 118.0 ps at SS; correlation 39.25 ps"
+crossing-4,14507ed,"run crossing-3's clean checkout moved to 14507ed: make views kept every stage to detailed routing and ran the repair stage, final report and views; signoff --record, then make signoff JOBS=12 at the commit that lists the run, every stage kept",2.4,0.0,1.1,0,0,n/a,103894,"repair stage's slew step finds bus-bit drivers and may move a register or an output port's buffer down a threshold: 10 pins over its 313.6 ps bound at start, 0 after 7 swaps (scan flop u_read_tracker.beat_data_q[123] RVT to LVT, scan_out[4]'s buffer RVT to SLVT); setup +2.4 ps, hold +1.1 ps as on crossing-3; SIGNOFF OPEN 28 passed: clocks open (7 pins over 60 ps at TT, worst 135.16 ps); slew worst 307.4 ps at SS; own clock check and correlation as on crossing-3"
