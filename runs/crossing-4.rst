@@ -53,10 +53,12 @@ threads a stage. Every stage up to detailed routing found its inputs
 unchanged by content and was kept; the repair stage (429 s), the final
 report and GDS (455 s) and the hand-off views (529 s) ran again. The
 checkout was then moved to commit 09eb2ae, which removes the
-``ulmac:electrical`` row from ``signoff/pending``;
-``signoff run signoff/ulmac.toml -j 12 --record`` renewed
-``runs/signoff.csv``, and ``make signoff JOBS=12`` kept every stage by
-content and ran sign-off and the own checks.
+``ulmac:electrical`` row from ``signoff/pending``, for
+``signoff run signoff/ulmac.toml -j 12 --record``, and to commit
+133781b, which adds this record and names the run in the pending rows,
+for ``make signoff JOBS=12``; that kept every stage by content and ran
+sign-off and the own checks. ``make signoff JOBS=12`` had ended the same
+way at commit 09eb2ae.
 
 Repair stage
 ============

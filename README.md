@@ -34,10 +34,11 @@ with an empty `build/` ran `make` through every stage, from synthesis to
 the hand-off views (run crossing-3); the same checkout was then moved to
 commit 14507ed, where `make views` kept every stage up to detailed
 routing by content and ran the repair stage, the final report and GDS,
-and the views again, and then to commit 09eb2ae, where
-`signoff run --record` renewed `runs/signoff.csv` and `make signoff
-JOBS=12` kept every stage by content and ran sign-off and the own
-checks. This layout carries the flow's mends for run crossing-2's hold
+and the views again. At commit 09eb2ae a full `signoff run --record`
+wrote `runs/signoff.csv` again, with the same figures, and at commit
+133781b, whose changes lie in the documents and the reasons of the
+`signoff/pending` rows, `make signoff JOBS=12` kept every stage by
+content and ran sign-off and the own checks. This layout carries the flow's mends for run crossing-2's hold
 and slew misses: the placement's design repair keeps nets to 64 loads
 (`flow/scripts/fanout_limit.tcl`), the hold repair after the tree and at
 global route works to 10 ps more margin on the SRAM inputs
@@ -96,7 +97,7 @@ Open on the layout of run `crossing-4` (each item is a row of `signoff/pending`)
 Figures come from run `crossing-4` (run crossing-3's clean checkout,
 built by `make` at commit 6e2bd41, with the repair stage, final report
 and views made again by `make` at commit 14507ed; `make signoff JOBS=12`
-at commit 09eb2ae, every stage kept): sign-off's report on its final
+at commit 133781b, every stage kept): sign-off's report on its final
 layout and the own checks that ran beside it, as each row says. SRAM timing rests on typical-only views, so
 macro-path figures are estimates. Release 1.1's figures are in
 `runs/release-1.1.rst`.
@@ -156,7 +157,7 @@ Other targets:
 |---|---|
 | `make` | every result from the committed files, up to the hand-off views in `build/views/` |
 | `make place` | synthesis, floorplan and placement, each stage rerun only when its inputs' content changes |
-| `make final` | clock tree, global and detailed routing, the repair stage (`make eco`) and GDS; the repair stage swaps cells on failing setup paths to a lower threshold and on failing hold paths to a higher one, and moves the leaf clock buffer of a hold path that has no cell left to slow, and strengthens the driver of each pin or output port over the slew limit by one threshold, registers included, all on the same footprints, so the routing stays (`FLOW_ECO=swap`, the default); `FLOW_ECO=targeted` splits slow clock leaves and adds hold buffers and `FLOW_ECO=on` adds hold and slew buffers, and both reroute them (neither route finishes yet); `FLOW_ECO=off` takes the routed layout as it is |
+| `make final` | clock tree, global and detailed routing, the repair stage (`make eco`) and GDS; the repair stage swaps cells on failing setup paths to a lower threshold and on failing hold paths to a higher one, moves the leaf clock buffer of a hold path that has no cell left to slow, and strengthens the driver of each pin or output port over the slew limit by one threshold, registers included, all on the same footprints, so the routing stays (`FLOW_ECO=swap`, the default); `FLOW_ECO=targeted` splits slow clock leaves and adds hold buffers and `FLOW_ECO=on` adds hold and slew buffers, and both reroute them (neither route finishes yet); `FLOW_ECO=off` takes the routed layout as it is |
 | `make signoff` | the own checks and the full `signoff run signoff/ulmac.toml` |
 | `make own-checks` | the own checks alone: reset simulation, cell lists and SLVT share, utilization, clocks at the tree and on the final layout, correlation, scan shift on the final netlist |
 | `make views` | hand-off views in `build/views/`: GDS, LEF abstract, netlists with and without physical cells, SDC, and a Liberty model and SPEF for each corner, one session a corner (run `crossing-4` made them from its layout) |
