@@ -1,6 +1,6 @@
-======================================================================
+=======================================================================
 Run crossing-4: the repair stage's slew step on run crossing-3's layout
-======================================================================
+=======================================================================
 
 Run crossing-3 met setup and hold but left one net over the 320 ps slew
 limit at SS: ``_003938_``, from the scan flop
